@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the
+plan alone and working concrete cases through it. A second review later added
+four cases (R1 to R4). Each row gives the failing case, its severity, the fix
+and the test or run that covers it. A row is closed only once that test or run
+exists and passes. The status column names the commit-level state recorded in
+the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - O1
+     - The 64x64x256 FP8 operands with scales (33,792 bytes) exceed the 32 KB
+       staging memory, so they are staged in K ranges. The next range's fill
+       reaches half 0 while GEMM 0 still reads it.
+     - high
+     - A fill transfer waits on a semaphore named on its first beat, and
+       subtracts the count once, when that beat is taken.
+     - Bench run ``gemm_fp8`` (double-buffered K ranges, fills sent early)
+     - open
+   * - O2
+     - B stored K-major puts both words of a column-pair chunk in one bank, so
+       every issue takes two cycles and the GEMM about 16,950 cycles.
+     - high
+     - Operands are staged in issue order (Eland-TC interface, Staging
+       layout). One cycle's B words never share a bank. Late operands stall
+       and are counted in ``STALLS``.
+     - Bench run ``gemm_fp8`` (cycle figure), ``backpressure`` (stall counter
+       with small tiles)
+     - open
+   * - O3
+     - A dot-product length of 5, 6 or 7 lets a chunk straddle a scale block
+       or a 2:4 group.
+     - high
+     - ``DOT_LENGTH`` is 4 or 8. Elaboration fails on any other value.
+     - Elaboration of ``eland_subcore`` with ``DOT_LENGTH`` = 6 fails
+       (``tests/elaboration``); the bench at the built value
+     - open
+   * - O4
+     - An 8 x 2 tile padded within one command is followed back to back by a
+       second command that reads a value before its last write lands. A STORE
+       right after a GEMM competes for the accumulator read port.
+     - medium
+     - The spacing is counted across command boundaries, and a STORE starts
+       after the last accumulator write.
+     - Bench run ``backpressure`` (small tiles over several commands, STORE
+       straight after); RTL assertions on the spacing in the partition
+     - open
+   * - L1
+     - A preemption that saves only the accumulators lets queued commands of
+       the old context run in the new one.
+     - high
+     - The queue is flushed behind the interrupted command and the number is
+       reported. Semaphores are readable and writable. A resume needs an empty
+       queue.
+     - Bench run ``preempt`` (flush count and exact final results)
+     - open
+   * - L2
+     - Small tiles split over back-to-back commands lose partial sums (O4 seen
+       from the error side).
+     - high
+     - As O4
+     - As O4
+     - open
+   * - L3
+     - A preempted STORE interleaves with another STORE on an untagged port.
+     - high
+     - ``res_*`` carries the STORE's tag and ``res_last``. The interface
+       states that a preempted STORE can be split.
+     - Bench run ``preempt`` (preemption during a back-pressured STORE,
+       compared per tag)
+     - open
+   * - L4
+     - A preempt during a reload, a second preempt, or a resume with nothing
+       saved destroys the saved context.
+     - high
+     - A saved-context flag, cleared by core reset. A preempt during a reload
+       stops it and keeps the context. The other two are refused and flagged.
+     - Bench run ``preempt`` (all three cases)
+     - open
+   * - L5
+     - Flip-flops behind a closed clock gate miss the synchronous reset.
+     - medium
+     - The clock-gate wrapper ORs the reset into the enable.
+     - Four-state Icarus simulation after reset; bench run ``core_reset``
+       (reset in mid-traffic)
+     - open
+   * - B1
+     - One M8 and M9 strap per bump row and column drops about 33 mV (4.8%).
+     - high
+     - Each rail's M8 and M9 straps every 5 to 10 um, sources over the whole
+       pad, 2.0% at the top and 0.4% in a partition at 1.0 times power.
+     - Early static IR on the top grid; sign-off ``ir`` at both levels
+     - open
+   * - B2
+     - A folded trunk needs twice the tracks over the western partitions.
+     - high
+     - The repeater sits at the west end and the trunk runs east unfolded. The
+       north strip is 30 um, sized at 70% track use.
+     - Placed and routed trunk timing at SS; the top's global-route overflow
+     - open
+   * - B3
+     - Four accumulator SRAMs in one column (134.4 um) are taller than the
+       partition.
+     - high
+     - Two columns of two, back to back, pin edges facing the DPU columns.
+     - Floorplan check in CI (orientation, pin sides, legality)
+     - open
+   * - B4
+     - Sizing at 54% from synthesis ends at 61 to 69% after scan, repair and
+       hold buffers.
+     - medium
+     - 54% is the routed utilization, so the partition is sized for 1.35
+       times its synthesized cell area plus SRAMs.
+     - Utilization check on the routed partition
+     - open
+   * - B5
+     - A 12 um south strip has no room beyond the result chain.
+     - medium
+     - The south strip is 18 um, sized at 70% track use.
+     - The top's global-route overflow map
+     - open
+   * - R1
+     - With a 7-value pass of 6 cycles, a value's partner in the same SRAM word
+       is written in the cycle that the value is read again. The project's
+       own SRAM model returned old data, so no test saw it.
+     - high
+     - Every pass takes at least 7 cycles, so no read meets a write of the
+       same word. The accumulator SRAM model returns X for such a read.
+     - SRAM model X on read-during-write; RTL assertion; bench runs
+       ``backpressure`` (small tiles) and ``workload``
+     - open
+   * - R2
+     - A command stalled at ``cmd_*`` during a preemption is taken after the
+       flush and runs in the new context.
+     - high
+     - From the flush until ``CONTROL.NEW_CONTEXT``, every command is taken,
+       discarded and counted in ``FLUSHED``.
+     - Bench run ``preempt`` (stale command during discard)
+     - open
+   * - R3
+     - The partition-level IR run treats its pins as ideal and the top-level
+       run spreads a partition's current evenly, so the accumulator hot spot
+       (about 20 W/mm2) is seen by neither.
+     - high
+     - The top grid is loaded with each partition's current by location in
+       the project's own static IR run, before the floorplan freeze and at
+       sign-off.
+     - Early static IR with the partition current map
+     - open
+   * - R4
+     - It was not stated whether a fill's wait consumes the count, so a fill
+       could overwrite operands that a GEMM reads, or the port could hang.
+     - medium
+     - A fill subtracts its count once, when its first beat is taken, exactly
+       as a command does at issue.
+     - Bench run ``gemm_fp8`` (three refills of one half)
+     - open

@@ -1,0 +1,35 @@
+include = "signoff/eland_tc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/eland_tc/synth.v"
+odb = "build/eland_tc/final.odb"
+gds = "build/eland_tc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eland_tc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eland_tc.shift.sdc"]
+
+[[macro]]
+name = "eland_subcore"
+lef = "build/eland_subcore/eland_subcore.lef"
+gds = "build/eland_subcore/final.gds"
+lib = { slow = "build/eland_subcore/eland_subcore_ss.lib", typical = "build/eland_subcore/eland_subcore_tt.lib", fast = "build/eland_subcore/eland_subcore_ff.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sram/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sram/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped and chains stitched by the flow after placement"
