@@ -165,7 +165,8 @@ Beats may write any addresses, in any order.
 A transfer can wait on a semaphore. Its first beat carries
 ``fill_wait_valid``, the semaphore and a count. The block holds ``fill_ready``
 low until the semaphore is at least the count, and subtracts the count once,
-in the cycle that the first beat is taken. A transfer can also signal a
+when the wait is granted. That is one cycle before the first beat is taken,
+because ``fill_ready`` is registered. A transfer can also signal a
 semaphore. Its last beat carries ``fill_signal_valid`` and the semaphore, which
 is incremented by one once that beat has been written into the staging banks,
 never earlier. The wait and signal fields are ignored on other beats.
@@ -331,7 +332,9 @@ B region
    ``B base + WB*(kc*C + cp)``, where ``WB`` is 1 dense and 2 sparse.
 
    Dense: ``[63:0]`` column ``2cp``, ``[127:64]`` column ``2cp+1``, each the
-   chunk's ``L`` FP8 or ``2L`` FP4 elements in K order. Sparse: word 0 is
+   chunk's ``L`` FP8 or ``2L`` FP4 elements in K order. With ``L`` = 4 the
+   elements fill the low 32 bits of each half and the rest is zero, and the
+   same holds for A and for sparse words. Sparse: word 0 is
    column ``2cp`` and word 1 column ``2cp+1``, each ``2L`` FP8 or ``4L`` FP4
    elements.
 
@@ -380,7 +383,10 @@ domain through two-flop synchronizers, so it takes about three ``reg_clk``
 cycles plus three ``clk`` cycles each way.
 
 All registers live in the core domain. While the core domain is in reset,
-a request is not acknowledged. It is served once the core leaves reset.
+a request is not acknowledged. It is served once the core leaves reset. A
+core reset that arrives while an access is being acknowledged can make the
+core perform that access a second time after the reset, so software should
+not rely on a write during a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +415,8 @@ a request is not acknowledged. It is served once the core leaves reset.
      - ``ERROR``
      - RW1C
      - ``[0]`` PREEMPT_REFUSED, ``[1]`` RESUME_REFUSED, ``[2]`` BAD_COMMAND,
-       ``[3]`` NAN_SCALE, ``[4]`` SEMAPHORE_OVERFLOW. Writing 1 clears a bit.
+       ``[3]`` NAN_SCALE (a GEMM issued a chunk with a NaN row or column
+       scale), ``[4]`` SEMAPHORE_OVERFLOW. Writing 1 clears a bit.
    * - 0x04
      - ``FLUSHED``
      - RO
@@ -482,7 +489,8 @@ ends. The recorded command's signals come when it completes.
 
 Refusals and special cases:
 
-- A PREEMPT while ``SAVED`` is set is refused (``ERROR.PREEMPT_REFUSED``),
+- A PREEMPT while a drain runs, or while ``SAVED`` is set, is refused
+  (``ERROR.PREEMPT_REFUSED``),
   except during a reload: a PREEMPT during a reload stops the reload at once,
   leaves the saved context in place, flushes the queue and starts discarding.
   The spill memories are not written, so a later RESUME reloads the same

@@ -79,8 +79,8 @@ sum of 16 products of any two formats). Rounding happens once, to FP32:
   to zero; FP32 subnormals are never produced).
 - An exact zero sum gives +0.
 
-Special values take precedence, in this order: if any element of the chunk is
-NaN, either scale is NaN, or an infinity is multiplied by zero, ``d`` is NaN.
+Special values take precedence, in this order: if any element that enters a
+product is NaN, either scale is NaN, or an infinity is multiplied by zero, ``d`` is NaN.
 Otherwise, if the products hold infinities of both signs, ``d`` is NaN, and if
 they hold infinities of one sign, ``d`` is that infinity. Every NaN produced is
 the canonical quiet NaN ``0x7FC00000``.
@@ -94,7 +94,8 @@ is +0, and ``-0 + -0 = -0``. Accumulator values that the block produced are
 never subnormal, so inputs are not flushed.
 
 In sparse mode a row of A carries two kept values out of each group of four K
-positions, each with a 2-bit index. The unit multiplies each kept value with
+positions, each with a 2-bit index. B elements that no index selects take no
+part, even when they are NaN. The unit multiplies each kept value with
 the B element at the index's position in that group and adds the products, as
 in dense mode. Two kept values may carry the same index.
 
@@ -129,7 +130,8 @@ A preemption saves the accumulators of every sub-core into the sub-core's own
 256 x 128 spill SRAM. A drain reads two accumulator words a cycle into one
 spill row, so the 256 rows take 256 cycles, and the reload takes the same. The
 engine stops at the next issue slot, waits for the accumulator loop to empty
-(at most 10 cycles), and starts all four drains in one cycle. The interface
+(``ACC_WRITE_LATENCY`` + 1 cycles after the last issue decision, 12 in this
+build), and starts all four drains in one cycle. The interface
 document gives the register side and every special case.
 
 Resets and clocks
