@@ -1,0 +1,47 @@
+# eland_subcore functional mode (times in ps, loads in fF)
+
+# core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only, so their arcs carry 10% each way in
+# place of the 5% that the slow and fast Liberty already account for.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
+
+if {![info exists ::eland_scan_en_free] || !$::eland_scan_en_free} {
+    # Scan shift is timed in its own mode. The flow sets eland_scan_en_free
+    # to leave the enable free, so that repair also sees the shift paths.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# port drivers and loads
+set data_inputs [get_ports {rst issue_* scan_en scan_in[*]}]
+set data_outputs [get_ports {result_* status_* scan_out[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+set_load 4 $data_outputs
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# issue port and reset, from registers in the top
+set_input_delay {*}$outside -max 600 [get_ports {rst issue_*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst issue_*}]
+
+# result and status ports, into registers in the top
+set_output_delay {*}$outside -max 600 [get_ports {result_* status_*}]
+set_output_delay {*}$outside -min 0 [get_ports {result_* status_*}]
+
+# scan ports at half the period
+set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,83 @@
+# eland_tc functional mode (ps, fF)
+
+# core clock
+create_clock -name clk -period 1000 [get_ports clk]
+# register clock
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Scan shift is timed in its own mode, so the enable is held at its functional value here.
+set_case_analysis 0 [get_ports scan_en]
+
+# board side
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
+
+# fill port
+set fill_inputs [get_ports {fill_valid fill_data* fill_addr* fill_last fill_wait_* fill_signal_*}]
+set_input_delay {*}$core -max 400 $fill_inputs
+set_input_delay {*}$core -min 0 $fill_inputs
+set_output_delay {*}$core -max 450 [get_ports fill_ready]
+set_output_delay {*}$core -min 0 [get_ports fill_ready]
+
+# command port
+set command_inputs [get_ports {cmd_valid cmd_data*}]
+set_input_delay {*}$core -max 500 $command_inputs
+set_input_delay {*}$core -min 0 $command_inputs
+set_output_delay {*}$core -max 450 [get_ports cmd_ready]
+set_output_delay {*}$core -min 0 [get_ports cmd_ready]
+
+# result port
+set_input_delay {*}$core -max 500 [get_ports res_ready]
+set_input_delay {*}$core -min 0 [get_ports res_ready]
+set result_outputs [get_ports {res_valid res_data* res_tag* res_last}]
+set_output_delay {*}$core -max 450 $result_outputs
+set_output_delay {*}$core -min 0 $result_outputs
+
+# scan ports, idle in this mode but kept timed at half the core period
+set_input_delay {*}$core -max 500 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# register port
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$register -max 5000 $register_inputs
+set_input_delay {*}$register -min 0 $register_inputs
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$register -max 5000 $register_outputs
+set_output_delay {*}$register -min 0 $register_outputs
+
+# clock-domain crossings
+# The core and register clocks are asynchronous, and every crossing is either a
+# two-flop synchronizer or data held stable by the four-phase handshake. The
+# data must settle within the two core cycles that a request needs to pass the
+# synchronizer, after the 5 ns port budget, so each direction is bounded at
+# 7 ns without clock latency. Hold has no meaning between unrelated clocks.
+set_max_delay 7000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 7000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Hold between the asynchronous clocks is not a real check (see the bounds above).
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# asynchronous resets
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$register 0 [get_ports reg_rst_n]
+# Each reset pin feeds only its two-flop synchronizer, which asserts at once and
+# releases on its own clock, so the pin is bounded to one period of that clock
+# instead of being timed against an edge.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
+# The reset pins are asynchronous, so they have no hold relation to either clock.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

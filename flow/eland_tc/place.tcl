@@ -1,0 +1,35 @@
+# Placement of eland_tc's own cells around the fixed partitions and banks
+source $::env(TOP_FLOW)/views.tcl
+read_db $::top_build/pdn.odb
+read_top_liberty slow
+set_top_rc
+read_sdc constraints/eland_tc.func.sdc
+
+foreach pattern $::asap7_dont_use {
+    set_dont_use [get_lib_cells $pattern]
+}
+set_wire_rc -clock -layer M5
+
+global_placement -density 0.55 -timing_driven -pad_left 1 -pad_right 1
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+
+estimate_parasitics -placement
+set cells 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAP* [$master getName]]} {
+        continue
+    }
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+puts [format "placed cells %d, area %.1f um2" $cells $area]
+puts [format "setup wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+puts [format "hold wns %.1f ps" [sta::worst_slack -min]]
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $::top_build/place_timing.rpt
+
+write_db $::top_build/place.odb
+write_def $::top_build/place.def
