@@ -315,7 +315,6 @@ module eland_tc_tb;
   int command_gap_percent = 0;
   int fill_next = 0;
   int command_next = 0;
-  int fills_taken = 0;
   int commands_taken = 0;
   longint first_gemm_cycle = -1;
   bit record_image = 1'b0;
@@ -347,7 +346,6 @@ module eland_tc_tb;
       if (stream_abort) break;
     end
     if (taken) begin
-      fills_taken++;
       last_progress = now_cycle();
       if (record_image) staged_image[int'(beat[265:256])] = beat[255:0];
     end
@@ -431,7 +429,6 @@ module eland_tc_tb;
   bit compare_by_tag = 1'b0;
   bit res_hold = 1'b0;
   int res_ready_percent = 100;
-  int beats_taken = 0;
   int beats_of_tag[256];
   longint last_beat_cycle = -1;
 
@@ -456,15 +453,44 @@ module eland_tc_tb;
     return $sformatf("row %0d column %0d", row, column);
   endfunction
 
+  // A STORE whose every value must come from one of two accumulator images.
+  bit mixed_on = 1'b0;
+  logic [7:0] mixed_tag;
+  beat_t mixed_old[STORE_BEATS];
+  beat_t mixed_new[STORE_BEATS];
+  int mixed_old_values;
+  int mixed_new_values;
+
+  function automatic void check_mixed_beat(int ordinal, logic [255:0] data, logic last);
+    beat_t old_beat = mixed_old[ordinal % STORE_BEATS];
+    beat_t new_beat = mixed_new[ordinal % STORE_BEATS];
+    if (last !== (ordinal == STORE_BEATS - 1))
+      error($sformatf("result beat %0d of tag %02h: res_last %0d", ordinal, mixed_tag, last));
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [31:0] value = data[32*lane+:32];
+      if (old_beat.data[32*lane+:32] == new_beat.data[32*lane+:32]) continue;
+      if (value === old_beat.data[32*lane+:32])
+        mixed_old_values++;
+      else if (value === new_beat.data[32*lane+:32])
+        mixed_new_values++;
+      else
+        error($sformatf("result beat %0d of tag %02h, %s: %08h, expected %08h or %08h", ordinal, mixed_tag,
+                        lane_place(ordinal, lane), value, old_beat.data[32*lane+:32], new_beat.data[32*lane+:32]));
+    end
+  endfunction
+
   function automatic void check_beat(logic [255:0] data, logic [7:0] tag, logic last);
     int index = -1;
     int ordinal = beats_of_tag[tag];
     beat_t expected;
 
-    beats_taken++;
     beats_of_tag[tag]++;
     last_beat_cycle = now_cycle();
     last_progress = now_cycle();
+    if (mixed_on && tag == mixed_tag) begin
+      check_mixed_beat(ordinal, data, last);
+      return;
+    end
     if (compare_by_tag) begin
       foreach (expected_beats[i])
         if (expected_beats[i].tag == tag) begin
@@ -1052,6 +1078,7 @@ module eland_tc_tb;
     bit id_done = 1'b0;
     int first_wait;
     logic [287:0] waiting_beat;
+    phase_t saved_phase;
 
     load_case("gemm_fp8", "", long_phase);
     load_case("small_gemm", "", small_phase);
@@ -1203,6 +1230,43 @@ module eland_tc_tb;
     run_phase(small_phase, "small_gemm after the core resets");
     check_final_semaphores("small_gemm after the core resets");
     check_final_error("small_gemm after the core resets");
+
+    // A PREEMPT with nothing running saves the accumulators, and a core reset in
+    // mid-reload stops the reload. Every value is then either the saved one or
+    // the one the new context left, and some must be the latter.
+    load_case("workload", "", saved_phase);
+    run_phase(saved_phase, "workload before the PREEMPT");
+    final_accumulators(saved_phase);
+    mixed_old = image;
+    write_register(REG_CONTROL, CONTROL_PREEMPT);
+    poll_status(STATUS_SAVED, 1'b1, "drain with nothing running");
+    expect_register(REG_SAVED_COMMAND, 32'h1000, '0, "SAVED_COMMAND after a PREEMPT with nothing running");
+    expect_register(REG_FLUSHED, 32'hFF, '0, "FLUSHED after a PREEMPT with nothing running");
+    write_register(REG_CONTROL, CONTROL_NEW_CONTEXT);
+    clear_semaphores();
+    run_phase(small_phase, "small_gemm in the new context");
+    final_accumulators(small_phase);
+    mixed_new = image;
+    write_register(REG_CONTROL, CONTROL_RESUME);
+    @(negedge clk);
+    rst_n = 1'b0;
+    note("core reset asserted in mid-reload");
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    expect_register(REG_STATUS, '1, 32'h1, "STATUS after a core reset in mid-reload");
+    mixed_tag = free_tag(8'hC0);
+    mixed_old_values = 0;
+    mixed_new_values = 0;
+    mixed_on = 1'b1;
+    send_one_command(make_command(OPCODE_STORE, mixed_tag));
+    while (beats_of_tag[mixed_tag] < STORE_BEATS && now_cycle() - last_progress < 1000) @(posedge clk);
+    if (beats_of_tag[mixed_tag] != STORE_BEATS)
+      error($sformatf("STORE after the reset in mid-reload sent %0d beats", beats_of_tag[mixed_tag]));
+    note($sformatf("after the reset in mid-reload, %0d values were reloaded and %0d kept", mixed_old_values,
+                   mixed_new_values));
+    if (mixed_new_values == 0) error("the reload went on to the end through a core reset");
+    wait_idle("STORE after a reset in mid-reload");
   endtask
 
   // register reset in mid-request

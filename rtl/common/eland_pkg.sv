@@ -2,7 +2,7 @@
 package eland_pkg;
 
   // dot-product length of this build, the default of both levels
-  localparam int DOT_LENGTH_BUILD = 8;
+  localparam int DOT_LENGTH_BUILD = 4;
 
   // issue operations
   localparam logic [2:0] OP_IDLE = 3'd0;

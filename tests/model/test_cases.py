@@ -47,7 +47,7 @@ class CommittedCases(unittest.TestCase):
         with tempfile.TemporaryDirectory() as scratch:
             for name in QUICK:
                 function = getattr(make_cases, f"case_{name}")
-                case, outputs, semaphores, error = make_cases.build(function, 8)
+                case, outputs, semaphores, error = make_cases.build(function, make_cases.BUILD_DOT_LENGTH)
                 make_cases.write_case(case, os.path.join(scratch, name), outputs, semaphores, error)
                 comparison = filecmp.dircmp(os.path.join(scratch, name), os.path.join(CASES, name))
                 self.assertEqual(comparison.left_only + comparison.right_only, [], name)
