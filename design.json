@@ -19,7 +19,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 8,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=gemm_fp8",

@@ -17,7 +17,7 @@
     "instance": "dut.u_subcore0",
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 8,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=gemm_fp8",

@@ -267,8 +267,8 @@ after a preemption (see Preemption).
      - reserved
      - Must be zero
 
-SYNC and STORE ignore bits ``[101:48]``, which must still be zero for
-bits ``[127:102]``. A command is malformed if its opcode or a format is
+SYNC and STORE ignore bits ``[101:48]``. Bits ``[127:102]`` must be zero
+for every opcode. A command is malformed if its opcode or a format is
 reserved, if one GEMM operand is E2M1 and the other is not, if both waits are
 enabled on the same semaphore, or if a reserved bit is set. A malformed command
 is dropped when it reaches the head of the queue, without waiting or

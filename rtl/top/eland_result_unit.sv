@@ -132,23 +132,26 @@ module eland_result_unit #(
 
   // output register
   eland_hold_register #(
-    .WIDTH (WORD_WIDTH)
+    .WIDTH (WORD_WIDTH - 1)
   ) u_output (
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
     .enable  (load_output),
-    .d       (word[read_pointer]),
-    .q       ({res_last, res_tag, res_data})
+    .d       (word[read_pointer][WORD_WIDTH-2:0]),
+    .q       ({res_tag, res_data})
   );
 
+  // res_last is reset with res_valid, so that no control output is unknown after reset
   always_ff @(posedge clk) begin
     if (reset) begin
       res_valid <= 1'b0;
+      res_last <= 1'b0;
       store_done <= 1'b0;
     end else begin
       if (load_output) begin
         res_valid <= 1'b1;
+        res_last <= word[read_pointer][WORD_WIDTH-1];
       end else if (res_ready) begin
         res_valid <= 1'b0;
       end
