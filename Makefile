@@ -104,3 +104,14 @@ clean-subcore:
 # ---------------------------------------------------------------- top level
 
 -include flow/eland_tc/rules.mk
+
+# ---------------------------------------------------------------- back end and tests
+
+-include flow/eland_subcore/backend.mk
+
+# the project's own checks: model unit tests, DOT_LENGTH elaboration, four-state reset
+.PHONY: test
+test:
+	python3 -m unittest discover -s tests/model
+	bash tests/elaboration/check_dot_length.sh
+	bash tests/xstate/run.sh

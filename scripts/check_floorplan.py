@@ -89,7 +89,7 @@ grid_y = int(round(0.048 * dbu))
 for inst in macros:
     box = inst.getBBox()
     name = inst.getName()
-    if not inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
+    if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
         fail(f"{name} is not fixed ({inst.getPlacementStatus()})")
     if box.xMin() < core.xMin() or box.yMin() < core.yMin() or box.xMax() > core.xMax() or box.yMax() > core.yMax():
         fail(f"{name} is outside the core")

@@ -6,6 +6,31 @@ synth = "build/eland_subcore/synth.v"
 odb = "build/eland_subcore/final.odb"
 gds = "build/eland_subcore/final.gds"
 
+# The partition's own budgets: its inputs are captured and its outputs driven
+# by flops at the pins, so the top sees simple 600 ps budgets on each side.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+optional = true
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eland_subcore.func.sdc"]

@@ -38,8 +38,8 @@ proc set_dont_use_cells {} {
     }
 }
 
-# The platform's wire model, with the clock on M5 in place of its estimate
-# of 51 ohm/um, which is M2 to M3 and far above what the tree will use.
+# The platform's wire model, with clock nets on M5 (19 ohm/um) in place of
+# its clock estimate of 51 ohm/um, which is far above what the tree sees.
 proc set_wire_parasitics {} {
     source $::asap7_dir/setRC.tcl
     set_wire_rc -clock -layer M5

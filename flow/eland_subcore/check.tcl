@@ -15,6 +15,7 @@ if {[info exists ::env(CHECK_SDC)]} {
 
 # Every object that the sign-off SDC names must exist. The functional SDC is
 # read as sign-off reads it, with scan_en held at 0.
+set messages ""
 if {[catch {tee -quiet -variable messages [list read_sdc $sdc]} error]} {
     lappend failures "$mode SDC: $error"
 }

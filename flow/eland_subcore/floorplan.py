@@ -82,7 +82,8 @@ def place(inst, x, y, orientation):
 # The accumulators form two columns of two at the centre of the core. The
 # west column keeps its pins on the west edge (R0) and the east column is
 # mirrored (MY), so each column faces the dot-product units that it serves.
-# Unit d = 2r + c goes to column c, row r counted from the north.
+# Unit d = 2r + c, taken from the index in the instance path, goes to
+# column c and row r counted from the north.
 ram_width = accumulators[0].getMaster().getWidth() / dbu
 ram_height = accumulators[0].getMaster().getHeight() / dbu
 column_pitch = snap(ram_width + grid_x / 2, grid_x)
@@ -103,7 +104,9 @@ spill_height = spill.getMaster().getHeight() / dbu
 place(spill, margin, snap(margin + (core_height - spill_height) / 2, grid_y), "MY")
 
 
-# pins, in bus order along the north and south edges
+# Pins in bus order. B column 0 and the results of units 0 and 2 take the
+# west half of their edge, B column 1 and units 1 and 3 the east half, next
+# to the accumulator columns that use them. A and the controls sit between.
 def port_names(pattern):
     names = [term.getName() for term in block.getBTerms()]
     return [name for name in names if re.fullmatch(pattern, name)]

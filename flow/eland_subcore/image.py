@@ -17,6 +17,9 @@ options.lefdef_config.lef_files = [os.path.join(lef_dir, name) for name in (
     "fakeregfile_128x64.lef",
     "fakeram_256x128.lef",
 )]
+options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.cell_outline_layer = "OUTLINE (200/0)"
+options.lefdef_config.macro_resolution_mode = 1
 source = db.Layout()
 source.read(definition, options)
 top = source.top_cell()
