@@ -115,3 +115,8 @@ test:
 	python3 -m unittest discover -s tests/model
 	bash tests/elaboration/check_dot_length.sh
 	bash tests/xstate/run.sh
+
+# scan shift through every chain of the routed partition
+.PHONY: scan-shift-subcore
+scan-shift-subcore: $(SUBCORE)/final.odb
+	python3 tests/scan/scan_shift.py $(SUBCORE)/final.odb $(SUBCORE)/scan_chains.tsv --out $(BUILD)/scan_shift_subcore

@@ -5,8 +5,7 @@ The plan was reviewed before design work by reading the requirements and the
 plan alone and working concrete cases through it. A second review later added
 four cases (R1 to R4). Each row gives the failing case, its severity, the fix
 and the test or run that covers it. A row is closed only once that test or run
-exists and passes. The status column names the commit-level state recorded in
-the README.
+exists and passes, and the status column says which rows are still open.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +23,9 @@ the README.
        reaches half 0 while GEMM 0 still reads it.
      - high
      - A fill transfer waits on a semaphore named on its first beat, and
-       subtracts the count once, when that beat is taken.
+       subtracts the count once, when the wait is granted.
      - Bench run ``gemm_fp8`` (double-buffered K ranges, fills sent early)
-     - open
+     - closed
    * - O2
      - B stored K-major puts both words of a column-pair chunk in one bank, so
        every issue takes two cycles and the GEMM about 16,950 cycles.
@@ -36,7 +35,7 @@ the README.
        and are counted in ``STALLS``.
      - Bench run ``gemm_fp8`` (cycle figure), ``backpressure`` (stall counter
        with small tiles)
-     - open
+     - closed
    * - O3
      - A dot-product length of 5, 6 or 7 lets a chunk straddle a scale block
        or a 2:4 group.
@@ -44,7 +43,7 @@ the README.
      - ``DOT_LENGTH`` is 4 or 8. Elaboration fails on any other value.
      - Elaboration of ``eland_subcore`` with ``DOT_LENGTH`` = 6 fails
        (``tests/elaboration``); the bench at the built value
-     - open
+     - closed
    * - O4
      - An 8 x 2 tile padded within one command is followed back to back by a
        second command that reads a value before its last write lands. A STORE
@@ -54,7 +53,7 @@ the README.
        after the last accumulator write.
      - Bench run ``backpressure`` (small tiles over several commands, STORE
        straight after); RTL assertions on the spacing in the partition
-     - open
+     - closed
    * - L1
      - A preemption that saves only the accumulators lets queued commands of
        the old context run in the new one.
@@ -63,14 +62,14 @@ the README.
        reported. Semaphores are readable and writable. A resume needs an empty
        queue.
      - Bench run ``preempt`` (flush count and exact final results)
-     - open
+     - closed
    * - L2
      - Small tiles split over back-to-back commands lose partial sums (O4 seen
        from the error side).
      - high
      - As O4
      - As O4
-     - open
+     - closed
    * - L3
      - A preempted STORE interleaves with another STORE on an untagged port.
      - high
@@ -78,7 +77,7 @@ the README.
        states that a preempted STORE can be split.
      - Bench run ``preempt`` (preemption during a back-pressured STORE,
        compared per tag)
-     - open
+     - closed
    * - L4
      - A preempt during a reload, a second preempt, or a resume with nothing
        saved destroys the saved context.
@@ -86,35 +85,35 @@ the README.
      - A saved-context flag, cleared by core reset. A preempt during a reload
        stops it and keeps the context. The other two are refused and flagged.
      - Bench run ``preempt`` (all three cases)
-     - open
+     - closed
    * - L5
      - Flip-flops behind a closed clock gate miss the synchronous reset.
      - medium
      - The clock-gate wrapper ORs the reset into the enable.
      - Four-state Icarus simulation after reset; bench run ``core_reset``
        (reset in mid-traffic)
-     - open
+     - closed
    * - B1
      - One M8 and M9 strap per bump row and column drops about 33 mV (4.8%).
      - high
      - Each rail's M8 and M9 straps every 5 to 10 um, sources over the whole
        pad, 2.0% at the top and 0.4% in a partition at 1.0 times power.
      - Early static IR on the top grid; sign-off ``ir`` at both levels
-     - open
+     - open (sign-off ir not run)
    * - B2
      - A folded trunk needs twice the tracks over the western partitions.
      - high
      - The repeater sits at the west end and the trunk runs east unfolded. The
        north strip is 30 um, sized at 70% track use.
      - Placed and routed trunk timing at SS; the top's global-route overflow
-     - open
+     - open (top not routed)
    * - B3
      - Four accumulator SRAMs in one column (134.4 um) are taller than the
        partition.
      - high
      - Two columns of two, back to back, pin edges facing the DPU columns.
      - Floorplan check in CI (orientation, pin sides, legality)
-     - open
+     - closed
    * - B4
      - Sizing at 54% from synthesis ends at 61 to 69% after scan, repair and
        hold buffers.
@@ -122,23 +121,23 @@ the README.
      - 54% is the routed utilization, so the partition is sized for 1.35
        times its synthesized cell area plus SRAMs.
      - Utilization check on the routed partition
-     - open
+     - open (partition not routed)
    * - B5
      - A 12 um south strip has no room beyond the result chain.
      - medium
      - The south strip is 18 um, sized at 70% track use.
      - The top's global-route overflow map
-     - open
+     - open (top not routed)
    * - R1
-     - With a 7-value pass of 6 cycles, a value's partner in the same SRAM word
-       is written in the cycle that the value is read again. The project's
+     - In a pass of six positions (six cycles), a value's partner in the same
+       SRAM word is written in the cycle that the value is read again. The project's
        own SRAM model returned old data, so no test saw it.
      - high
      - Every pass takes at least 7 cycles, so no read meets a write of the
        same word. The accumulator SRAM model returns X for such a read.
      - SRAM model X on read-during-write; RTL assertion; bench runs
        ``backpressure`` (small tiles) and ``workload``
-     - open
+     - closed
    * - R2
      - A command stalled at ``cmd_*`` during a preemption is taken after the
        flush and runs in the new context.
@@ -146,7 +145,7 @@ the README.
      - From the flush until ``CONTROL.NEW_CONTEXT``, every command is taken,
        discarded and counted in ``FLUSHED``.
      - Bench run ``preempt`` (stale command during discard)
-     - open
+     - closed
    * - R3
      - The partition-level IR run treats its pins as ideal and the top-level
        run spreads a partition's current evenly, so the accumulator hot spot
@@ -156,12 +155,12 @@ the README.
        the project's own static IR run, before the floorplan freeze and at
        sign-off.
      - Early static IR with the partition current map
-     - open
+     - open (early run done, sign-off run not)
    * - R4
      - It was not stated whether a fill's wait consumes the count, so a fill
        could overwrite operands that a GEMM reads, or the port could hang.
      - medium
-     - A fill subtracts its count once, when its first beat is taken, exactly
-       as a command does at issue.
+     - A fill subtracts its count once, when the wait on its first beat is
+       granted, as a command does at issue.
      - Bench run ``gemm_fp8`` (three refills of one half)
-     - open
+     - closed
