@@ -30,7 +30,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=special"
+      "+test=special",
+      "+test=numerics"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,14 +28,15 @@
       "+test=registers",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=special"
+      "+test=special",
+      "+test=numerics"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/eland/machine.py",
   "macros": ["fakeram_256x128", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/eland_subcore/config.mk", "sdc": ["constraints/eland_subcore.func.sdc"]},
+  "flow": {"config": "flow/eland_subcore/config.tcl", "sdc": ["constraints/eland_subcore.func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

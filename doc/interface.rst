@@ -14,8 +14,9 @@ is ``[4k+3:4k]``. Every valid/ready port transfers a beat in a cycle in which
 both ``valid`` and ``ready`` are high at the rising edge of ``clk``. A source
 must hold ``valid`` and its data until the beat is taken.
 
-The dot-product length ``DOT_LENGTH`` (written ``L`` below) is 8 in this build.
-It can be 4. Every size that depends on it is given as a formula.
+The dot-product length ``DOT_LENGTH`` (written ``L`` below) is 4 in this build,
+and ``ID`` reports it. It can be 8. Every size that depends on it is given as
+a formula.
 
 Top-level ports
 ---------------
@@ -277,7 +278,8 @@ signalling, and sets ``ERROR.BAD_COMMAND``.
 Commands issue strictly in queue order. A command at the head issues once
 each enabled wait is met (semaphore at least its count), and both counts are
 subtracted in the cycle that it issues. Each enabled signal adds one to its
-semaphore when the command completes. A GEMM completes when its last
+semaphore when the command completes, so two signals on one semaphore add
+two. A GEMM completes when its last
 accumulator write has been made, a STORE when its last beat has been taken on
 ``res_*``, and a SYNC when every earlier command has completed. A SYNC issues
 only after every earlier command has completed.
@@ -509,7 +511,9 @@ Resets
 ------
 
 ``rst_n`` resets the core domain: the queue, semaphores, engine, fill unit,
-result FIFO, saved-context flag, error bits and counters. Staging banks and
+result FIFO, saved-context flag, error bits and counters. A fill transfer that
+was under way starts again, so a first beat still held on the port waits for
+its semaphore again. Staging banks and
 accumulators keep their contents. While it is in reset, ``fill_ready``,
 ``cmd_ready`` and ``res_valid`` are low, and register requests wait. The
 register domain keeps running.

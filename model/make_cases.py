@@ -31,8 +31,7 @@ MINIMUM_PASS = 7
 # random operands
 
 def random_elements(rng, element_format, count):
-    """Finite codes. E5M2 keeps its exponent field in 6 to 24 so that chunk sums
-    of two E5M2 operands stay exact in float64 (see the crosscheck)."""
+    """Finite codes over the whole range, with some extra zeros in E5M2."""
     if element_format == FORMAT_E4M3:
         return [rng.choice([c for c in range(256) if c & 0x7F != 0x7F]) for _ in range(count)]
     if element_format == FORMAT_E5M2:
@@ -41,7 +40,7 @@ def random_elements(rng, element_format, count):
             if rng.random() < 0.05:
                 codes.append(rng.choice([0x00, 0x80]))
             else:
-                codes.append((rng.getrandbits(1) << 7) | (rng.randint(6, 24) << 2) | rng.getrandbits(2))
+                codes.append((rng.getrandbits(1) << 7) | (rng.randint(0, 30) << 2) | rng.getrandbits(2))
         return codes
     return [rng.getrandbits(4) for _ in range(count)]
 
@@ -88,6 +87,7 @@ class Case:
         self.phases = [Phase()]
         self.pending = {}
         self.extra_files = {}
+        self.phase_errors = []
 
     @property
     def phase(self):
@@ -358,6 +358,174 @@ def case_special(dot_length):
     return case
 
 
+# E5M2 codes of m * 2^exponent, m = 1 + mantissa / 4, subnormal below 2^-14
+def e5m2_code(sign, exponent, mantissa=0):
+    if exponent >= -14:
+        return (sign << 7) | ((exponent + 15) << 2) | mantissa
+    if mantissa or exponent < -16:
+        raise ValueError(f"2^{exponent} * {1 + mantissa / 4} is not an E5M2 value")
+    return (sign << 7) | (1 << (exponent + 16))
+
+
+def lanes(rng, dot_length, values):
+    """A chunk of dot_length codes with the given codes at random lanes, zero elsewhere."""
+    chunk = list(values) + [0] * (dot_length - len(values))
+    rng.shuffle(chunk)
+    return chunk
+
+
+def rounding_row(rng, dot_length, kind):
+    """One E5M2 chunk whose sum needs rounding of the given kind."""
+    sign = rng.getrandbits(1)
+    mantissa = rng.getrandbits(2)
+    if kind == "run":
+        # m * 2^x - 2^y: a run of ones from bit x down to bit y
+        top = rng.randint(-6, 15)
+        low = rng.randint(-16, top - 3)
+        return lanes(rng, dot_length, [e5m2_code(sign, top, mantissa), e5m2_code(sign ^ 1, low)])
+    if kind == "tie":
+        # exactly half a unit in the last of 24 places, the kept bit odd or even
+        top = rng.randint(8, 15)
+        codes = [e5m2_code(sign, top, mantissa), e5m2_code(sign, top - 24)]
+        if rng.getrandbits(1):
+            codes.append(e5m2_code(sign, top - 23))
+        return lanes(rng, dot_length, codes)
+    if kind == "cancel":
+        # equal magnitudes of both signs with small remainders
+        top = rng.randint(-14, 15)
+        codes = [e5m2_code(sign, top, mantissa), e5m2_code(sign ^ 1, top, mantissa)]
+        codes += [e5m2_code(rng.getrandbits(1), rng.randint(-16, top - 1)) for _ in range(2)]
+        return lanes(rng, dot_length, codes[:dot_length])
+    if kind == "large":
+        # the top of the fixed-point window, all of one sign
+        return [e5m2_code(sign, rng.randint(13, 15), rng.getrandbits(2)) for _ in range(dot_length)]
+    # anything finite, over the whole range
+    return random_elements(rng, FORMAT_E5M2, dot_length)
+
+
+def special_lane(dot_length, row):
+    """The lane of a row's special element: every lane in every unit and sub-core."""
+    return (row + row // 8) % dot_length
+
+
+def case_numerics(dot_length):
+    case = Case("numerics", 20, dot_length)
+    rng = case.rng
+    positions = dot_length
+    plus_inf, minus_inf = 0x7C, 0xFC
+    e5m2_nans = [0x7D, 0x7E, 0x7F, 0xFD, 0xFE, 0xFF]
+    e4m3_nans = [0x7F, 0xFF]
+    e5m2_specials = [plus_inf, minus_inf] + e5m2_nans
+
+    # E5M2 A with infinities and NaN in every lane, E4M3 B with NaN in its last columns
+    specials = case.operands(8, 32, 1, FORMAT_E5M2, FORMAT_E4M3)
+    for row in range(64):
+        if row % 8 < 6:
+            specials.a[row][special_lane(dot_length, row)] = e5m2_specials[(row // 2) % 8]
+        else:
+            # exponent field 15 in every lane, where the others have infinities
+            specials.a[row] = [e5m2_code(rng.getrandbits(1), 0) for _ in range(positions)]
+    for column in range(60, 64):
+        specials.b[column][column % positions] = rng.choice(e4m3_nans)
+    specials.a_scale = [[rng.randint(112, 142)] for _ in range(64)]
+    specials.b_scale = [[rng.randint(112, 142)] for _ in range(64)]
+
+    # E4M3 A with NaN in every lane, E5M2 B with infinities and NaN in its last columns
+    mixed = case.operands(8, 32, 1, FORMAT_E4M3, FORMAT_E5M2)
+    for row in range(64):
+        if row % 4 == 0:
+            mixed.a[row][special_lane(dot_length, row)] = e4m3_nans[(row // 4) % 2]
+    for column in range(56, 64):
+        mixed.b[column][column % positions] = e5m2_specials[column % 8]
+
+    # E5M2 x E5M2 sums over the whole fixed-point window, two chunks
+    kinds = ["run", "tie", "cancel", "random", "large"]
+    rounding = case.operands(8, 32, 2, FORMAT_E5M2, FORMAT_E5M2)
+    for row in range(64):
+        rounding.a[row] = sum((rounding_row(rng, dot_length, kinds[(row + chunk) % 5])
+                               for chunk in range(2)), [])
+    for column in range(64):
+        values = []
+        for _ in range(2):
+            if column % 4 == 3:
+                values += random_elements(rng, FORMAT_E5M2, positions)
+            else:
+                mantissa = rng.getrandbits(2) if column % 4 == 1 else 0
+                exponent = rng.randint(-16, 15) if mantissa == 0 else rng.randint(-14, 15)
+                values += [e5m2_code(rng.getrandbits(1), exponent, mantissa)] * positions
+        rounding.b[column] = values
+    # In every unit of every sub-core: the largest sums, with the leading one at
+    # the top of the window, and small negative sums with few low bits.
+    for row in range(64):
+        if row % 16 in (14, 15):
+            sign = rng.getrandbits(1)
+            rounding.a[row] = [e5m2_code(sign, 15, rng.getrandbits(2)) for _ in range(2 * positions)]
+        elif row % 16 in (12, 13):
+            rounding.a[row] = []
+            for chunk in range(2):
+                count = rng.randint(1, 2)
+                small = [e5m2_code(1 if chunk == 0 else rng.getrandbits(1), rng.randint(-16, -11))
+                         for _ in range(count)]
+                rounding.a[row] += lanes(rng, dot_length, small)
+    for column, exponent in zip(range(56, 60), (-16, -15, -13, -10)):
+        rounding.b[column] = [e5m2_code(0, exponent)] * (2 * positions)
+    for column in range(60, 64):
+        sign = rng.getrandbits(1)
+        rounding.b[column] = [e5m2_code(sign, 15, rng.getrandbits(2)) for _ in range(2 * positions)]
+    rounding.a_scale = [random_scales(rng, 1, 120, 134) for _ in range(64)]
+    rounding.b_scale = [random_scales(rng, 1, 120, 134) for _ in range(64)]
+
+    base = 0
+    first = []
+    for operands in (specials, mixed, rounding):
+        bases, base = case.stage(operands, base)
+        first.append((operands, bases))
+    case.fill(signal=0)
+    for number, (operands, bases) in enumerate(first):
+        handshake = {"wait0": (0, 1)} if number == 0 else {}
+        case.gemm(operands, bases, accumulate=False, **handshake)
+        case.store(0x60 + number)
+    case.gemm(rounding, first[2][1], accumulate=True)
+    case.store(0x63)
+
+    # several scale blocks over all groups of eight column pairs, then small tiles
+    case.new_phase()
+    chunks = 64 // chunk_positions(dot_length, FORMAT_E5M2, FORMAT_E4M3, False) + 1
+    blocks = case.operands(1, 32, chunks, FORMAT_E5M2, FORMAT_E4M3)
+    blocks.a_scale = [random_scales(rng, 3, 110, 144) for _ in range(8)]
+    blocks.b_scale = [random_scales(rng, 3, 110, 144) for _ in range(64)]
+    chunks = 64 // chunk_positions(dot_length, FORMAT_E2M1, FORMAT_E2M1, False) + 1
+    fp4_blocks = case.operands(2, 32, chunks, FORMAT_E2M1, FORMAT_E2M1)
+    fp4_blocks.b_scale = [random_scales(rng, 3, 110, 144) for _ in range(64)]
+    tiles = [(case.operands(3, 2, 6, FORMAT_E4M3, FORMAT_E4M3), False),
+             (case.operands(3, 2, 5, FORMAT_E4M3, FORMAT_E5M2), True),
+             (case.operands(1, 6, 4, FORMAT_E5M2, FORMAT_E5M2), True),
+             (case.operands(2, 3, 3, FORMAT_E4M3, FORMAT_E4M3), True),
+             (case.operands(3, 2, 2, FORMAT_E5M2, FORMAT_E4M3), True)]
+    base = 0
+    staged = []
+    for operands, accumulate in [(blocks, False), (fp4_blocks, True)] + tiles:
+        bases, base = case.stage(operands, base)
+        staged.append((operands, bases, accumulate))
+    case.fill(signal=1)
+    for number, (operands, bases, accumulate) in enumerate(staged):
+        handshake = {"wait0": (1, 1)} if number == 0 else {}
+        case.gemm(operands, bases, accumulate=accumulate, **handshake)
+    case.store(0x64)
+
+    # a NaN scale on one row or one column at a time, each on its own ERROR
+    nan_scales = [("a", 4), ("a", 3), ("b", 0), ("b", 1)]
+    for side, line in nan_scales:
+        case.new_phase()
+        operands = case.operands(1, 1, 1, FORMAT_E4M3, FORMAT_E4M3)
+        getattr(operands, f"{side}_scale")[line] = [0xFF]
+        bases, _ = case.stage(operands, 0)
+        case.fill(signal=2)
+        case.gemm(operands, bases, accumulate=False, wait0=(2, 1))
+    case.store(0x65)
+    return case
+
+
 def case_small_gemm(dot_length):
     case = Case("small_gemm", 18, dot_length)
     operands, bases, _ = background(case, 0)
@@ -395,7 +563,7 @@ def case_malformed(dot_length):
 
 
 CASES = [case_workload, case_gemm_fp8, case_sparse_fp8, case_sparse_fp4, case_small_tiles,
-         case_preempt, case_special, case_small_gemm, case_malformed]
+         case_preempt, case_special, case_small_gemm, case_malformed, case_numerics]
 
 
 # running the model
@@ -422,9 +590,14 @@ def run_model(case, prefer):
         machine.run([], old.commands[1:], prefer)
         outputs = [machine.results, new_results]
     else:
-        (phase,) = case.phases
-        machine.run(phase.fill_beats, phase.commands, prefer)
-        outputs = [machine.results]
+        # phases in turn, with ERROR cleared before each as the bench does
+        case.phase_errors = []
+        for phase in case.phases:
+            machine.error = 0
+            start = len(machine.results)
+            machine.run(phase.fill_beats, phase.commands, prefer)
+            outputs.append(machine.results[start:])
+            case.phase_errors.append(machine.error)
     return outputs, machine.semaphores, machine.error
 
 
@@ -495,9 +668,12 @@ def build(function, dot_length):
     """Build a case, run the model in both stream orders and crosscheck it."""
     case = function(dot_length)
     outputs, semaphores, error = run_model(case, "commands")
+    phase_errors = case.phase_errors
     other = run_model(case, "fills")
-    if other != (outputs, semaphores, error):
+    if other != (outputs, semaphores, error) or case.phase_errors != phase_errors:
         raise SystemExit(f"{case.name}: results depend on the order of fills and commands")
+    if len(case.phases) > 1 and case.name != "preempt":
+        case.extra_files["phase_error.hex"] = [f"{value:08x}" for value in phase_errors]
     problems = crosscheck(case, outputs)
     if problems:
         raise SystemExit("\n".join(problems))

@@ -880,6 +880,34 @@ module eland_tc_tb;
     expect_register(REG_ERROR, '1, '0, "ERROR after clearing NAN_SCALE");
   endtask
 
+  // A case whose phases run in turn, each with its own ERROR, cleared after it.
+  task automatic test_numerics();
+    phase_t phase;
+    logic [31:0] phase_errors[16];
+    string path;
+    string suffix;
+    int phases = 0;
+
+    path = case_file("numerics", "phase_error.hex");
+    require_file(path);
+    // ERROR has five bits, so all ones marks the lines past the end of the file.
+    foreach (phase_errors[i]) phase_errors[i] = '1;
+    $readmemh(path, phase_errors);
+    while (phases < 16 && phase_errors[phases] !== '1) phases++;
+    if (phases < 2) fatal($sformatf("%s gives %0d phases", path, phases));
+
+    expect_register(REG_ERROR, '1, '0, "ERROR before the numerics case");
+    for (int number = 0; number < phases; number++) begin
+      suffix = (number == 0) ? "" : $sformatf("%0d", number + 1);
+      load_case("numerics", suffix, phase);
+      run_phase(phase, {"numerics", suffix});
+      expect_register(REG_ERROR, '1, phase_errors[number], {"ERROR after numerics", suffix});
+      write_register(REG_ERROR, ERROR_ALL);
+    end
+    check_final_semaphores("numerics");
+    expect_register(REG_ERROR, '1, '0, "ERROR at the end");
+  endtask
+
   // registers, semaphores and malformed commands
   task automatic sync_and_idle(logic [127:0] command, input string what);
     send_one_command(command);
@@ -892,10 +920,20 @@ module eland_tc_tb;
     logic [31:0] data;
     logic [7:0] written[16];
     logic [7:0] outcome[41];
+    logic [7:0] fill_outcome[41];
+    int held_offset;
+    logic [287:0] fill_waiting;
+    longint fill_cycle;
+    longint release_cycle;
     logic [127:0] malformed[10];
     string malformed_name[10];
     logic [7:0] tag;
     logic [7:0] unmapped[5];
+
+    fill_waiting = make_fill_beat({8{32'h5EA5_0FF1}}, 10'd1022, 1'b1, 1'b0, 0);
+    fill_waiting[267] = 1'b1;
+    fill_waiting[271:268] = 4'd11;
+    fill_waiting[279:272] = 8'd1;
 
     // values after reset
     check_dot_length(dot_length);
@@ -1008,6 +1046,71 @@ module eland_tc_tb;
         note($sformatf("the signal adds to the written value from an offset of %0d cycles", offset));
         break;
       end
+
+    // A fill wait swept across a register write to its semaphore. The write
+    // holds the wait for that cycle, so the offset at which the wait would have
+    // been granted in the write's cycle leaves the written value less the count.
+    for (int offset = 0; offset < 41; offset++) begin
+      bit taken;
+      write_register(REG_SEMAPHORE + 11, 32'd0);
+      @(negedge reg_clk);
+      fork
+        drive_fill_beat(fill_waiting, taken);
+        write_register(REG_SEMAPHORE + 11, 32'h20);
+        begin
+          repeat (offset) @(negedge clk);
+          send_one_command(with_signal0(make_command(OPCODE_SYNC, 8'h08), 11));
+        end
+      join
+      if (!taken) error($sformatf("the fill waiting on SEMAPHORE11 was not taken at offset %0d", offset));
+      repeat (20) @(negedge clk);
+      read_register(REG_SEMAPHORE + 11, data);
+      fill_outcome[offset] = data[7:0];
+    end
+    for (int offset = 0; offset < 41; offset++)
+      if (fill_outcome[offset] != 8'h20 && fill_outcome[offset] != 8'h1F)
+        error($sformatf("write and fill wait %0d cycles apart leave SEMAPHORE11 at %02h", offset,
+                        fill_outcome[offset]));
+    held_offset = -1;
+    for (int offset = 0; offset < 41; offset++)
+      if (held_offset < 0 && fill_outcome[offset] == 8'h1F) held_offset = offset;
+    if (held_offset < 0)
+      error("no offset had the register write hold a fill wait that its old value met");
+    else
+      note($sformatf("the write holds the fill wait at an offset of %0d cycles", held_offset));
+    write_register(REG_SEMAPHORE + 11, 32'd0);
+
+    // A command wait and a fill wait on one semaphore, met in one cycle by a
+    // register write. With enough for both, both are granted. With enough for
+    // one, the command is served and the fill waits.
+    for (int value = 2; value >= 1; value--) begin
+      bit taken;
+      fork
+        begin
+          drive_fill_beat(fill_waiting, taken);
+          fill_cycle = now_cycle();
+        end
+        begin
+          send_one_command(with_signal0(with_wait1(make_command(OPCODE_SYNC, 8'h09), 11, 1), 6));
+          repeat (20) @(negedge clk);
+          write_register(REG_SEMAPHORE + 11, 32'(value));
+          wait_idle("SYNC waiting beside a fill");
+          repeat (40) @(negedge clk);
+          expect_register(REG_SEMAPHORE + 6, '1, 32'd1, "SEMAPHORE6 after the SYNC beside a fill");
+          expect_register(REG_SEMAPHORE + 11, '1, 32'd0, "SEMAPHORE11 after the SYNC beside a fill");
+          release_cycle = now_cycle();
+          if (value == 1) write_register(REG_SEMAPHORE + 11, 32'd1);
+        end
+      join
+      if (!taken)
+        error($sformatf("the fill beside the SYNC was not taken with SEMAPHORE11 at %0d", value));
+      else if ((value == 1) != (fill_cycle > release_cycle))
+        error($sformatf("with SEMAPHORE11 at %0d, the fill beside the SYNC was taken in cycle %0d, the check ended in %0d",
+                        value, fill_cycle, release_cycle));
+      repeat (20) @(negedge clk);
+      expect_register(REG_SEMAPHORE + 11, '1, 32'd0, "SEMAPHORE11 after the fill beside the SYNC");
+      write_register(REG_SEMAPHORE + 6, 32'd0);
+    end
 
     // malformed commands, each followed by a good SYNC
     malformed[0] = with_signal0(make_command(4'd3, 8'h10), 14);
@@ -1205,6 +1308,41 @@ module eland_tc_tb;
       if (semaphore_values[s] !== ((s == 14) ? 8'd1 : 8'd0))
         error($sformatf("SEMAPHORE%0d is %0d after the resets around a fill wait", s, semaphore_values[s]));
     clear_semaphores();
+
+    // Again, with the waiting beat held on the port through the reset, as a
+    // source outside the core domain would hold it. The reset clears the
+    // semaphore, so the beat must wait for the next SYNC.
+    for (int offset = 0; offset < 12; offset++) begin
+      bit taken;
+      fork
+        begin
+          @(negedge clk);
+          drive_fill_beat(waiting_beat, taken);
+          fill_cycle = now_cycle();
+        end
+        begin
+          bit sync_taken;
+          @(negedge clk);
+          drive_command(with_signal0(make_command(OPCODE_SYNC, 8'h00), 12), sync_taken);
+          repeat (offset) @(negedge clk);
+          rst_n = 1'b0;
+          repeat (10) @(negedge clk);
+          rst_n = 1'b1;
+          release_cycle = now_cycle();
+          repeat (30) @(negedge clk);
+          command_cycle = now_cycle();
+          send_one_command(with_signal0(make_command(OPCODE_SYNC, 8'h00), 12));
+        end
+      join
+      if (!taken)
+        error($sformatf("the held fill beat was never taken after a reset %0d cycles into its wait", offset));
+      else if (fill_cycle > release_cycle && fill_cycle <= command_cycle)
+        error($sformatf("a fill beat held through a reset %0d cycles into its wait was taken with its semaphore at 0",
+                        offset));
+      repeat (20) @(negedge clk);
+      write_register(REG_SEMAPHORE + 12, 32'h0);
+      write_register(REG_SEMAPHORE + 14, 32'h0);
+    end
 
     // reset with a result beat waiting
     res_hold = 1'b1;
@@ -1523,6 +1661,7 @@ module eland_tc_tb;
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "special": test_special();
+      "numerics": test_numerics();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,17 +1,20 @@
 """Second computation of GEMM results in numpy, straight from the tile matrices.
 
-It shares no code with the machine model: elements are decoded with
-floating-point formulas, chunk sums are float64 matrix products, and
-rounding and accumulation use numpy float32. That agrees with the
-specification bit for bit as long as every chunk sum is exact in float64
-and no result lands within half an ulp below 2^-126, which the case
-generator ensures by its choice of values. It checks the staging and
-result layouts and the row mapping of the machine model.
+It shares no code with the machine model. Elements are decoded with
+floating-point formulas, and chunk sums are matrix products twice: in float64,
+which gives the special values, and in exact integers, which give the finite
+ones. An exact sum is narrowed to float64 with round to odd, so that the
+float32 conversion after it rounds as the exact value would. Accumulation uses
+numpy float32. It checks the staging and result layouts and the row mapping
+of the machine model.
 """
 
 import numpy as np
 
 SMALLEST_NORMAL = np.float32(2.0 ** -126)
+
+# every element is a whole number of these units, every product of their squares
+ELEMENT_UNIT = 2.0 ** -16
 
 
 def element_values(codes, element_format):
@@ -50,6 +53,44 @@ def flush(values, signs):
     return np.where(tiny, np.copysign(np.float32(0), signs).astype(np.float32), values)
 
 
+def exact_sums(a, b):
+    """Exact integer products of two float64 matrices, in units of ELEMENT_UNIT^2.
+
+    Infinities and NaN count as zero here, the float64 product covers them.
+    """
+    def units(values):
+        finite = np.where(np.isfinite(values), values, 0.0) / ELEMENT_UNIT
+        return np.vectorize(int, otypes=[object])(finite)
+    return units(a) @ units(b)
+
+
+def round_to_odd(total):
+    """float64 of an integer: truncated to 53 bits, the last set if any bit was lost."""
+    magnitude = abs(total)
+    length = magnitude.bit_length()
+    if length <= 53:
+        return float(total)
+    shift = length - 53
+    kept = magnitude >> shift
+    if magnitude & ((1 << shift) - 1):
+        kept |= 1
+    return float(np.ldexp(float(kept), shift)) * (-1.0 if total < 0 else 1.0)
+
+
+def to_fp32(values):
+    """float32 with a 24-bit significand at every exponent, then flush to zero.
+
+    Small values are scaled up before the conversion, because numpy would
+    round them as float32 subnormals.
+    """
+    small = np.abs(values) < 2.0 ** -100
+    scaled = np.ldexp(values, np.where(small, 64, 0).astype(np.int32)).astype(np.float32)
+    rounded = np.ldexp(scaled.astype(np.float64), np.where(small, -64, 0).astype(np.int32))
+    with np.errstate(over="ignore"):
+        result = rounded.astype(np.float32)
+    return flush(result, values)
+
+
 def tile_values(operands):
     """float32 tile that one GEMM computes, as a list of per-chunk results."""
     rows, columns = operands.rows, operands.columns
@@ -70,6 +111,7 @@ def tile_values(operands):
 
     a_scale = scale_values(operands.a_scale)
     b_scale = scale_values(operands.b_scale)
+    to_odd = np.vectorize(round_to_odd, otypes=[np.float64])
 
     results = []
     for chunk in range(operands.chunks):
@@ -77,10 +119,13 @@ def tile_values(operands):
         block = chunk * positions // 32
         with np.errstate(all="ignore"):
             total = a[:, window] @ b[window, :]
+            exact = to_odd(exact_sums(a[:, window], b[window, :])) * ELEMENT_UNIT ** 2
+            total = np.where(np.isfinite(total), exact, total)
             scale = a_scale[:, block][:, None] * b_scale[:, block][None, :]
             value = total * scale
             value = np.where((total == 0) & ~np.isnan(scale), 0.0, value)
-            result = flush(value.astype(np.float32), value)
+            result = np.where(np.isfinite(value), to_fp32(np.where(np.isfinite(value), value, 0.0)),
+                              value.astype(np.float32))
         results.append(result)
     return results
 
