@@ -149,8 +149,9 @@ Top-level ports
    * - ``scan_in``
      - in
      - 40
-     - Scan chain inputs. Chain ``8s+c`` is chain ``c`` of ``u_subcore<s>``,
-       chains 32 to 39 are the top's own.
+     - Scan chain inputs. Chain ``8s+c`` is chain ``c`` of ``u_subcore<s>``
+       with one top register before and one after it, chains 32 to 39 are
+       the top's own.
    * - ``scan_out``
      - out
      - 40

@@ -262,6 +262,110 @@ The run's inputs and limits are fixed in the flow, so it repeats with
 the generated [power] sources fragment, but it takes the typical corner's
 supply and power unless told otherwise.
 
+Placement
+---------
+
+The top's own cells are placed by timing-driven global placement at a target
+density of 0.55, with one site of padding on each side of every cell, and then
+legalized. Global placement leaves a few cells up to about 60 um from a free
+site, which is beyond the legalizer's default search, so the search is widened
+to 200 um across and 100 um up or down. Timing is read at SS with the
+platform's wire RC estimated from the placement and with ideal clocks.
+Synthesis keeps the RTL's signal names, so that many nets in the timing
+reports can be traced to the RTL.
+
+Scan chains of the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan pins sit on the east edge, and ``u_subcore0`` lies about 540 um to
+the west. Its scan outputs took about 450 ps of buffered wire to reach the
+pins, against the 470 ps that the functional mode's half-period budget leaves
+after the partition's own clock-to-output, and missed by up to 168 ps. The
+outputs of ``u_subcore1`` missed by up to 4 ps, and the inputs of
+``u_subcore0`` met by only 11 ps.
+
+Every partition chain is therefore registered once on its way in and once on
+its way out (``subcore_scan_in`` and ``scan_out_stage`` in ``eland_tc``). The
+pin side of each leg now holds only the wire to that register, and the long
+side has a full cycle. A tester sees every partition chain two bits longer
+than the partition's own chain. The 64 registers pass the chain's data in shift
+mode as they are, so they must be left out of the top's own chains when those
+are stitched. We kept the ports timed in the functional mode, because the
+limits allow at most half the period there and an untimed output needs a
+written exception that the registers make unnecessary.
+
+Engine paths
+~~~~~~~~~~~~
+
+The worst register paths all ran through the staging engine's bank
+arbitration. The banks of the B
+slot were decoded from its pointer, the A and scale fetchers picked slots
+around them, the scale fetcher then compared its bank with the A fetcher's
+pick, and only then were the bank addresses and chip enables formed. The A
+slot and scale word pointers, which advance when a row pair or block is
+complete, hung off the end of the same chain. The RTL now works from state
+that is decoded ahead:
+
+- The B slot's banks are held one-hot in ``b_mask``, loaded from the pointer's
+  next value.
+- An A slot moves by eight words, so its two banks never change within a
+  command and are decoded once at the start. Each scale word's bank is held
+  one-hot, together with whether it shares a bank with each A slot. The scale
+  fetcher gives way by looking up its pick against the A pick, and both picks
+  are one-hot.
+- A row pair or scale block is complete when its last missing slot is fetched,
+  which is known without the pick.
+- The accumulator loop's history check is made a cycle early for each
+  position the loop can move to, and the one that is taken is registered, so
+  the issue decision starts from a flop.
+- The semaphores add a fill's count to each command wait's count beside the
+  value lookup instead of after it.
+
+None of these changes moves a cycle at the ports. The bench reports the same
+cycle counts as before (17,373 for the FP8 GEMM at a dot-product length of 4,
+277 for the drain and 267 for the reload).
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Setup WNS
+     - Setup TNS
+     - Worst setup path
+     - Hold WNS
+   * - First placement
+     - -167.8 ps
+     - -1,065.9 ps
+     - ``u_subcore0`` scan output to ``scan_out[3]``
+     - -14.3 ps
+   * - First placement, register paths
+     - -2.8 ps (-25.3 ps in an earlier run)
+     -
+     - bank chip enable of bank 7 (bank address in the earlier run)
+     -
+   * - Scan registers and engine changes
+     - +60.7 ps
+     - 0
+     - ``cmd_valid`` to the ``cmd_ready`` register
+     - -14.3 ps
+   * - Same, register paths
+     - +66.8 ps
+     -
+     - a bank address register
+     -
+
+The scan pins now have 116 ps (output) and 173 ps (input) to spare, and the
+register legs to and from the partitions about 450 ps. The hold misses are the
+``fill_data`` pins into the fill buffer, which have a minimum input delay of
+0 ps, and are left to hold repair after the clock tree.
+
+Synthesis gives 30,102 cells (9,023 flops) and placement 34,044, taps aside.
+The changes added 745 cells to synthesis, 121 of them flops, and the 64 scan
+registers are most of those.
+
 Open points
 -----------
 
@@ -270,9 +374,11 @@ Open points
   its present core is 197.64 x 112.32 um. With that outline the top grows to
   about 1,030 um wide, and the bank-limited staging region no longer sets the
   aspect.
-- The top's first synthesis gives 27,828 standard cells (8,512 flops), about
-  twice the 15,000 planned, close to the 30,000 ceiling. The staging region
-  still has room for them.
-- The scan outputs of ``u_subcore0`` cross the die to the east edge and are
-  150 ps short of the functional mode's half-period budget after placement,
-  before any repair.
+- Synthesis of the full RTL gives 30,102 standard cells (9,023 flops), twice
+  the 15,000 first estimated and just over the 30,000 planned in the limits,
+  which the size check allows to grow by half. Most of the flops are
+  data buffers: the result FIFO, the fill buffer, the command queue, the scale
+  buffer and the trunk. The staging region still has room for them.
+- Timing at placement is met with ideal clocks only. The clock tree, hold
+  repair and routing are still to come, and the partitions' real views will
+  replace the provisional abstract's pin timing.

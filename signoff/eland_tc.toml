@@ -6,6 +6,12 @@ synth = "build/eland_tc/synth.v"
 odb = "build/eland_tc/final.odb"
 gds = "build/eland_tc/final.gds"
 
+# board side of every port in both modes, as the SDC sets it
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eland_tc.func.sdc"]

@@ -38,7 +38,8 @@ read_slang --top eland_tc -D SYNTHESIS {*}$::env(TOP_RTL_FILES)
 hierarchy -check -top eland_tc
 
 synth -top eland_tc -flatten
-opt_clean -purge
+# Keep the RTL's signal names, which the timing reports then show
+opt_clean
 
 # mapping
 set dont_use_args {}
@@ -52,7 +53,7 @@ foreach lib $cell_libs {
 dfflibmap {*}$liberty_args {*}$dont_use_args
 opt
 abc -D 1000 {*}$liberty_args {*}$dont_use_args
-opt_clean -purge
+opt_clean
 
 set vt [lindex $::asap7_synth_vts 0]
 set suffix [asap7_cell_suffix $vt]
@@ -60,7 +61,7 @@ hilomap -singleton -hicell TIEHIx1$suffix H -locell TIELOx1$suffix L
 setundef -zero
 splitnets -ports
 insbuf -buf BUFx2$suffix A Y
-opt_clean -purge
+opt_clean
 
 tee -o $out/synth_stat.txt stat {*}$liberty_args
 check -assert

@@ -47,15 +47,32 @@ module eland_semaphores #(
   logic        wait1_ahead;
   logic        fill_alone_ahead;
   logic        fill_after_command_ahead;
-  logic [8:0]  fill_need_with_command;
+  logic [7:0]  fill_value;
+  logic [8:0]  fill_need_with_wait0;
+  logic [8:0]  fill_need_with_wait1;
+  logic        fill_meets_wait0;
+  logic        fill_meets_wait1;
 
-  assign fill_need_with_command = {1'b0, fill_wait_count} + {1'b0, command_count[fill_wait_index]};
+  // The fill's need with either command wait is summed beside the value
+  // lookup rather than after it. A head with both waits on one semaphore is
+  // malformed and never taken, so at most one of them applies.
+  assign fill_value = value[fill_wait_index];
+  assign fill_need_with_wait0 = {1'b0, fill_wait_count} + {1'b0, wait0_count};
+  assign fill_need_with_wait1 = {1'b0, fill_wait_count} + {1'b0, wait1_count};
+  assign fill_meets_wait0 = wait0_enable && wait0_index == fill_wait_index;
+  assign fill_meets_wait1 = wait1_enable && wait1_index == fill_wait_index;
 
   always_ff @(posedge clk) begin
     wait0_ahead <= value[wait0_index] >= wait0_count;
     wait1_ahead <= value[wait1_index] >= wait1_count;
-    fill_alone_ahead <= value[fill_wait_index] >= fill_wait_count;
-    fill_after_command_ahead <= {1'b0, value[fill_wait_index]} >= fill_need_with_command;
+    fill_alone_ahead <= fill_value >= fill_wait_count;
+    if (fill_meets_wait0) begin
+      fill_after_command_ahead <= {1'b0, fill_value} >= fill_need_with_wait0;
+    end else if (fill_meets_wait1) begin
+      fill_after_command_ahead <= {1'b0, fill_value} >= fill_need_with_wait1;
+    end else begin
+      fill_after_command_ahead <= fill_value >= fill_wait_count;
+    end
   end
 
   logic wait0_met;

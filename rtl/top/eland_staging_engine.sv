@@ -221,15 +221,42 @@ module eland_staging_engine #(
 
   // A value is read again 7 or more cycles later, and its word 6 or more
   // cycles later unless by its partner in the next cycle, so no read meets
-  // the write of an earlier update.
-  always_comb begin
-    history_hit = 1'b0;
-    for (int k = 0; k < HISTORY; k++) begin
-      if (history_valid[k] && history_rp[k] == rp && history_cp[k][4:1] == cp[4:1]) begin
-        if (history_cp[k][0] == cp[0] || (k >= 1 && k <= 4)) begin
-          history_hit = 1'b1;
+  // the write of an earlier update. The check is made a cycle ahead for each
+  // position the loop can move to, and the one taken is registered, so the
+  // issue decision starts from a flop.
+  function automatic logic history_hit_shifted(input logic [2:0] next_rp, input logic [4:0] next_cp);
+    history_hit_shifted = 1'b0;
+    // entry k is entry k + 1 by the time the check is used
+    for (int k = 0; k < HISTORY - 1; k++) begin
+      if (history_valid[k] && history_rp[k] == next_rp && history_cp[k][4:1] == next_cp[4:1]) begin
+        if (history_cp[k][0] == next_cp[0] || k <= 3) begin
+          history_hit_shifted = 1'b1;
         end
       end
+    end
+  endfunction
+
+  logic [2:0] rp_advanced;
+  logic [4:0] cp_advanced;
+  logic       hit_after_start;
+  logic       hit_after_issue;
+  logic       hit_after_idle;
+
+  assign cp_advanced = column_end ? 5'd0 : cp + 5'd1;
+  assign rp_advanced = !column_end ? rp : (row_end ? 3'd0 : rp + 3'd1);
+  assign hit_after_start = history_hit_shifted(load_rp, load_cp) || (mac_issue && load_rp == rp && load_cp == cp);
+  assign hit_after_issue = history_hit_shifted(rp_advanced, cp_advanced) || (rp_advanced == rp && cp_advanced == cp);
+  assign hit_after_idle = history_hit_shifted(rp, cp);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      history_hit <= 1'b0;
+    end else if (start) begin
+      history_hit <= hit_after_start;
+    end else if (mac_issue) begin
+      history_hit <= hit_after_issue;
+    end else begin
+      history_hit <= hit_after_idle;
     end
   end
 
@@ -243,74 +270,122 @@ module eland_staging_engine #(
   assign store_last = read_issue && beat == 9'd511;
   assign command_signals = signals;
 
-  // B banks, claimed whenever operands are ready so the fetchers avoid them
-  logic [10:0] b_pointer_next_word;
+  // B banks, claimed whenever operands are ready so the fetchers avoid them.
+  // The banks of the next B slot are decoded into b_mask as the pointer moves,
+  // so the fetch picks below start from a register.
+  logic [7:0]  b_second_row;
+  logic [10:0] b_pointer_next;
+  logic        sparse_next;
+  logic [7:0]  b_first_next;
+  logic [7:0]  b_mask;
   logic [7:0]  b_banks;
   logic [7:0]  b_read;
 
-  assign b_pointer_next_word = b_pointer + 11'd1;
-  assign b_banks = (is_gemm && operands_ready)
-                 ? (8'(1 << b_pointer[2:0]) | (sparse ? 8'(1 << b_pointer_next_word[2:0]) : 8'd0))
-                 : 8'd0;
+  assign b_second_row = b_pointer[10:3] + 8'(b_pointer[2:0] == 3'd7);
+
+  always_comb begin
+    if (start) begin
+      b_pointer_next = load_b_pointer;
+    end else if (mac_issue && column_end && !row_end) begin
+      b_pointer_next = b_chunk_pointer;
+    end else if (mac_issue) begin
+      b_pointer_next = b_pointer + b_step;
+    end else begin
+      b_pointer_next = b_pointer;
+    end
+  end
+
+  assign sparse_next = start ? load_sparse : sparse;
+  assign b_first_next = 8'(1 << b_pointer_next[2:0]);
+
+  always_ff @(posedge clk) begin
+    b_mask <= sparse_next ? (b_first_next | {b_first_next[6:0], b_first_next[7]}) : b_first_next;
+  end
+
+  assign b_banks = (is_gemm && operands_ready) ? b_mask : 8'd0;
   assign b_read = mac_issue ? b_banks : 8'd0;
 
-  // A fetcher: one slot of the next row pair per cycle
+  // A fetcher: one slot of the next row pair per cycle. A slot moves by eight
+  // words, so its two banks are fixed for the whole command and are decoded
+  // once at the start. The pick is one-hot, lowest slot first.
   logic [10:0] a_slot_word [4];
   logic [10:0] a_slot_next_word [4];
-  logic [2:0]  a_slot_bank [4];
+  logic [7:0]  a_slot_mask [4];
+  logic [7:0]  a_slot_first [4];
   logic [3:0]  a_candidate;
-  logic [1:0]  a_pick;
+  logic [3:0]  a_pick_onehot;
   logic        a_fetch_active;
+  logic        a_one_left;
   logic        a_fetch;
   logic [10:0] a_word0;
   logic [10:0] a_word1;
+  logic [7:0]  a_pick_mask;
+  logic [7:0]  a_pick_first;
   logic [7:0]  a_banks;
   logic        a_row_complete;
 
   for (genvar s = 0; s < 4; s++) begin : g_a_slot
-    // slot words are kept in registers, so the fetch picks start from flops
+    logic [2:0] load_bank;
+
+    assign load_bank = load_a_row_pointer[2:0] + 3'(2 * s);
+
     always_ff @(posedge clk) begin
       if (start) begin
         a_slot_word[s] <= load_a_row_pointer + 11'(2 * s);
         a_slot_next_word[s] <= load_a_row_pointer + 11'(2 * s + 1);
+        a_slot_first[s] <= 8'(1 << load_bank);
+        a_slot_mask[s] <= 8'(1 << load_bank) | 8'(1 << (load_bank + 3'd1));
       end else if (a_row_complete) begin
         a_slot_word[s] <= a_slot_word[s] + 11'd8;
         a_slot_next_word[s] <= a_slot_next_word[s] + 11'd8;
       end
     end
 
-    assign a_slot_bank[s] = a_slot_word[s][2:0];
-    assign a_candidate[s] = !a_fetched[s] && !b_banks[a_slot_bank[s]] && !b_banks[a_slot_next_word[s][2:0]];
+    assign a_candidate[s] = !a_fetched[s] && (a_slot_mask[s] & b_banks) == 8'd0;
   end
 
+  assign a_pick_onehot = a_candidate & (~a_candidate + 4'd1);
+
   always_comb begin
-    a_pick = 2'd0;
-    for (int s = 3; s >= 0; s--) begin
-      if (a_candidate[s]) begin
-        a_pick = 2'(s);
-      end
+    a_word0 = 11'd0;
+    a_word1 = 11'd0;
+    a_pick_mask = 8'd0;
+    a_pick_first = 8'd0;
+    for (int s = 0; s < 4; s++) begin
+      a_word0 = a_word0 | ({11{a_pick_onehot[s]}} & a_slot_word[s]);
+      a_word1 = a_word1 | ({11{a_pick_onehot[s]}} & a_slot_next_word[s]);
+      a_pick_mask = a_pick_mask | ({8{a_pick_onehot[s]}} & a_slot_mask[s]);
+      a_pick_first = a_pick_first | ({8{a_pick_onehot[s]}} & a_slot_first[s]);
     end
   end
 
+  // the row pair is complete when the last missing slot is fetched
+  assign a_one_left = a_fetched == 4'b1110 || a_fetched == 4'b1101 || a_fetched == 4'b1011 || a_fetched == 4'b0111;
   assign a_fetch_active = is_gemm && !stop && !a_fetch_done && a_count != 2'd2;
   assign a_fetch = a_fetch_active && a_candidate != 4'd0;
-  assign a_word0 = a_slot_word[a_pick];
-  assign a_word1 = a_slot_next_word[a_pick];
-  assign a_banks = a_fetch ? (8'(1 << a_word0[2:0]) | 8'(1 << a_word1[2:0])) : 8'd0;
-  assign a_row_complete = a_fetch && (a_fetched | 4'(1 << a_pick)) == 4'hF;
+  assign a_banks = a_fetch ? a_pick_mask : 8'd0;
+  assign a_row_complete = a_fetch && a_one_left;
 
   // Scale fetcher: one word of the next block per cycle. It picks beside the
   // B read in parallel with the A fetcher and gives way if both pick a bank.
-  logic [7:0]  scale_pick_bank;
+  // Each word's bank is kept one-hot, and so is whether it shares a bank with
+  // each A slot, so giving way needs only the two picks.
   logic        scale_fetch_active;
   logic        scale_wanted;
   logic [10:0] scale_slot_word [4];
-  logic [2:0]  scale_bank [4];
+  logic [10:0] scale_slot_step [4];
+  logic [7:0]  scale_slot_mask [4];
+  logic [3:0]  scale_clash [4];
   logic [3:0]  scale_needed;
+  logic [3:0]  scale_left;
   logic [3:0]  scale_candidate;
+  logic [3:0]  scale_pick_onehot;
   logic [1:0]  scale_pick;
+  logic        scale_one_left;
+  logic        scale_give_way;
   logic        scale_fetch;
   logic [10:0] scale_word;
+  logic [7:0]  scale_pick_mask;
   logic [7:0]  scale_banks;
   logic        scale_block_complete;
   logic [7:0]  scale_next_chunk;
@@ -318,34 +393,66 @@ module eland_staging_engine #(
   assign scale_needed = 4'((5'd2 << group_last) - 5'd1);
 
   for (genvar g = 0; g < 4; g++) begin : g_scale_word
+    logic [10:0] load_word;
+    logic [7:0]  load_mask;
+    logic [7:0]  step_mask;
+
+    assign load_word = load_scale_block_pointer + 11'(g);
+    assign load_mask = 8'(1 << load_word[2:0]);
+    assign scale_slot_step[g] = scale_slot_word[g] + {9'd0, group_last} + 11'd1;
+    assign step_mask = 8'(1 << scale_slot_step[g][2:0]);
+
     always_ff @(posedge clk) begin
       if (start) begin
-        scale_slot_word[g] <= load_scale_block_pointer + 11'(g);
+        scale_slot_word[g] <= load_word;
+        scale_slot_mask[g] <= load_mask;
       end else if (scale_block_complete) begin
-        scale_slot_word[g] <= scale_slot_word[g] + {9'd0, group_last} + 11'd1;
+        scale_slot_word[g] <= scale_slot_step[g];
+        scale_slot_mask[g] <= step_mask;
       end
     end
 
-    assign scale_bank[g] = scale_slot_word[g][2:0];
-    assign scale_candidate[g] = scale_needed[g] && !scale_fetched[g] && !b_banks[scale_bank[g]];
+    // bit s: this word shares a bank with A slot s
+    for (genvar s = 0; s < 4; s++) begin : g_clash
+      logic [2:0] load_bank;
+
+      assign load_bank = load_a_row_pointer[2:0] + 3'(2 * s);
+
+      always_ff @(posedge clk) begin
+        if (start) begin
+          scale_clash[g][s] <= (load_mask & (8'(1 << load_bank) | 8'(1 << (load_bank + 3'd1)))) != 8'd0;
+        end else if (scale_block_complete) begin
+          scale_clash[g][s] <= (step_mask & a_slot_mask[s]) != 8'd0;
+        end
+      end
+    end
+
+    assign scale_left[g] = scale_needed[g] && !scale_fetched[g];
+    assign scale_candidate[g] = scale_left[g] && (scale_slot_mask[g] & b_banks) == 8'd0;
   end
+
+  assign scale_pick_onehot = scale_candidate & (~scale_candidate + 4'd1);
+  assign scale_pick = {scale_pick_onehot[3] | scale_pick_onehot[2], scale_pick_onehot[3] | scale_pick_onehot[1]};
 
   always_comb begin
-    scale_pick = 2'd0;
-    for (int g = 3; g >= 0; g--) begin
-      if (scale_candidate[g]) begin
-        scale_pick = 2'(g);
-      end
+    scale_word = 11'd0;
+    scale_pick_mask = 8'd0;
+    scale_give_way = 1'b0;
+    for (int g = 0; g < 4; g++) begin
+      scale_word = scale_word | ({11{scale_pick_onehot[g]}} & scale_slot_word[g]);
+      scale_pick_mask = scale_pick_mask | ({8{scale_pick_onehot[g]}} & scale_slot_mask[g]);
+      scale_give_way = scale_give_way | (scale_pick_onehot[g] && (scale_clash[g] & a_pick_onehot) != 4'd0);
     end
   end
 
+  // the block is complete when the last word it needs is fetched
+  assign scale_one_left = scale_left == 4'b0001 || scale_left == 4'b0010 || scale_left == 4'b0100
+                        || scale_left == 4'b1000;
   assign scale_fetch_active = is_gemm && !stop && !scale_fetch_done && scale_count != 2'd2;
   assign scale_wanted = scale_fetch_active && scale_candidate != 4'd0;
-  assign scale_word = scale_slot_word[scale_pick];
-  assign scale_pick_bank = scale_wanted ? 8'(1 << scale_word[2:0]) : 8'd0;
-  assign scale_fetch = scale_wanted && (scale_pick_bank & a_banks) == 8'd0;
-  assign scale_banks = scale_fetch ? scale_pick_bank : 8'd0;
-  assign scale_block_complete = scale_fetch && ((scale_fetched | 4'(1 << scale_pick)) | ~scale_needed) == 4'hF;
+  assign scale_fetch = scale_wanted && !(a_fetch && scale_give_way);
+  assign scale_banks = scale_fetch ? scale_pick_mask : 8'd0;
+  assign scale_block_complete = scale_fetch && scale_one_left;
   assign scale_next_chunk = scale_fetch_chunk + chunks_per_block;
 
   // Fill write into the two banks of its beat. It keeps clear of every bank
@@ -360,10 +467,10 @@ module eland_staging_engine #(
     scale_possible = 8'd0;
     for (int s = 0; s < 4; s++) begin
       if (a_fetch_active && !a_fetched[s]) begin
-        a_possible = a_possible | 8'(1 << a_slot_bank[s]) | 8'(1 << a_slot_next_word[s][2:0]);
+        a_possible = a_possible | a_slot_mask[s];
       end
-      if (scale_fetch_active && scale_needed[s] && !scale_fetched[s]) begin
-        scale_possible = scale_possible | 8'(1 << scale_bank[s]);
+      if (scale_fetch_active && scale_left[s]) begin
+        scale_possible = scale_possible | scale_slot_mask[s];
       end
     end
   end
@@ -380,8 +487,8 @@ module eland_staging_engine #(
     logic [7:0] b_address;
     logic [7:0] a_address;
 
-    assign b_address = (b_pointer[2:0] == 3'(k)) ? b_pointer[10:3] : b_pointer_next_word[10:3];
-    assign a_address = (a_word0[2:0] == 3'(k)) ? a_word0[10:3] : a_word1[10:3];
+    assign b_address = (b_pointer[2:0] == 3'(k)) ? b_pointer[10:3] : b_second_row;
+    assign a_address = a_pick_first[k] ? a_word0[10:3] : a_word1[10:3];
     assign address_next[k] = ({8{b_banks[k]}} & b_address)
                            | ({8{a_banks[k]}} & a_address)
                            | ({8{scale_banks[k]}} & scale_word[10:3])
@@ -421,7 +528,7 @@ module eland_staging_engine #(
       end else begin
         s1_op <= eland_pkg::OP_IDLE;
       end
-      s1_a_load <= a_fetch ? 4'(1 << a_pick) : 4'd0;
+      s1_a_load <= a_fetch ? a_pick_onehot : 4'd0;
       s1_scale_write <= scale_fetch;
       s1_read_valid <= read_issue;
     end
@@ -462,6 +569,10 @@ module eland_staging_engine #(
   end
 
   always_ff @(posedge clk) begin
+    b_pointer <= b_pointer_next;
+  end
+
+  always_ff @(posedge clk) begin
     if (start) begin
       opcode <= load_opcode;
       tag <= load_tag;
@@ -477,7 +588,6 @@ module eland_staging_engine #(
       rp <= load_rp;
       cp <= load_cp;
       beat <= load_beat;
-      b_pointer <= load_b_pointer;
       b_chunk_pointer <= load_b_chunk_pointer;
       a_row_pointer <= load_a_row_pointer;
       scale_block_pointer <= load_scale_block_pointer;
@@ -490,18 +600,15 @@ module eland_staging_engine #(
       if (mac_issue) begin
         if (!column_end) begin
           cp <= cp + 5'd1;
-          b_pointer <= b_pointer + b_step;
         end else begin
           cp <= 5'd0;
           a_select <= !a_select;
           a_row_pointer <= a_row_pointer + 11'd8;
           if (!row_end) begin
             rp <= rp + 3'd1;
-            b_pointer <= b_chunk_pointer;
           end else begin
             rp <= 3'd0;
             kc <= kc + 7'd1;
-            b_pointer <= b_pointer + b_step;
             b_chunk_pointer <= b_pointer + b_step;
             if (block_end) begin
               scale_set <= !scale_set;
@@ -542,13 +649,13 @@ module eland_staging_engine #(
         a_fetched <= 4'd0;
         a_fetch_done <= a_fetch_chunk == chunk_last && a_fetch_row == row_last;
       end else if (a_fetch) begin
-        a_fetched <= a_fetched | 4'(1 << a_pick);
+        a_fetched <= a_fetched | a_pick_onehot;
       end
       if (scale_block_complete) begin
         scale_fetched <= 4'd0;
         scale_fetch_done <= scale_next_chunk > {1'b0, chunk_last};
       end else if (scale_fetch) begin
-        scale_fetched <= scale_fetched | 4'(1 << scale_pick);
+        scale_fetched <= scale_fetched | scale_pick_onehot;
       end
     end
   end

@@ -459,6 +459,22 @@ module eland_tc #(
     .a_out       (trunk_a)
   );
 
+  // Partition chains are registered once on the way in and once on the way
+  // out, because u_subcore0 lies 540 um from the scan pins on the east edge
+  // and its chains cannot meet the pins' half-period budget in one cycle.
+  // Each partition chain is thus two bits longer at the pins, and these
+  // registers must stay out of the top's own chains.
+  logic [31:0] subcore_scan_in;
+  logic [31:0] subcore_scan_out;
+  logic [31:0] scan_out_stage;
+
+  always_ff @(posedge clk) begin
+    subcore_scan_in <= scan_in[31:0];
+    scan_out_stage <= subcore_scan_out;
+  end
+
+  assign scan_out[31:0] = scan_out_stage;
+
   // sub-core partitions, west to east
   logic [1023:0] result_data;
   // The collector follows its own READ delay line, so result_valid is not used.
@@ -488,8 +504,8 @@ module eland_tc #(
     .result_data    (result_data[255:0]),
     .status_busy    (subcore_busy[0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:0]),
-    .scan_out       (scan_out[7:0])
+    .scan_in        (subcore_scan_in[7:0]),
+    .scan_out       (subcore_scan_out[7:0])
   );
 
   eland_subcore u_subcore1 (
@@ -514,8 +530,8 @@ module eland_tc #(
     .result_data    (result_data[511:256]),
     .status_busy    (subcore_busy[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:8]),
-    .scan_out       (scan_out[15:8])
+    .scan_in        (subcore_scan_in[15:8]),
+    .scan_out       (subcore_scan_out[15:8])
   );
 
   eland_subcore u_subcore2 (
@@ -540,8 +556,8 @@ module eland_tc #(
     .result_data    (result_data[767:512]),
     .status_busy    (subcore_busy[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[23:16]),
-    .scan_out       (scan_out[23:16])
+    .scan_in        (subcore_scan_in[23:16]),
+    .scan_out       (subcore_scan_out[23:16])
   );
 
   eland_subcore u_subcore3 (
@@ -566,8 +582,8 @@ module eland_tc #(
     .result_data    (result_data[1023:768]),
     .status_busy    (subcore_busy[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[31:24]),
-    .scan_out       (scan_out[31:24])
+    .scan_in        (subcore_scan_in[31:24]),
+    .scan_out       (subcore_scan_out[31:24])
   );
 
   assign scan_out[39:32] = 8'd0;
