@@ -49,6 +49,36 @@ estimates.
      - not run
      - 748.9 x 150.9 um die
      - `Early static IR of the top grid`_
+   * - 4
+     - eland_subcore, DOT_LENGTH 4
+     - placement
+     - -2.4
+     - -2.4
+     - 2.8
+     - not run
+     - not run
+     - 41,225 cells, 5,023 um2, 43.6% of a 155.5 x 112.3 um core
+     - `Partition at DOT_LENGTH 4`_
+   * - 5
+     - eland_tc, real netlist, provisional partition abstract
+     - placement
+     - -167.8
+     - -1,065.9
+     - -14.3
+     - not run
+     - not run
+     - 33,358 cells, 5,114 um2
+     - `Top placement`_
+   * - 6
+     - eland_tc, engine and scan paths restructured
+     - placement, global route
+     - +60.7 (+47.3 with global-route parasitics)
+     - 0
+     - -14.3
+     - 0
+     - not run
+     - 34,044 cells
+     - `Top placement`_
 
 First synthesis and DOT_LENGTH
 ------------------------------
@@ -108,3 +138,61 @@ load, so at 1.25 times the top's 2.10% leaves 0.90% of the 3% for a
 partition's own drop.
 
 .. image:: top_ir_early.png
+
+Partition at DOT_LENGTH 4
+-------------------------
+
+The partition was sized from its synthesis at ``DOT_LENGTH`` 4 for 54% routed
+utilization: (1.35 x 5,114 um2 of cells + 2,528 um2 of SRAM) / 0.54 = 17,467
+um2, a core of 155.52 x 112.32 um. Run 4 placed it with one endpoint 2.4 ps
+short, at the end of the first dot-product stage::
+
+    Startpoint: u_issue/a_select$_DFF_P_
+    Endpoint: g_unit[3].u_dpu/s1_main_term[33]$_DFF_P_
+    u_a_buffer/place3217/Y (BUFx10_ASAP7_75t_L)  fanout 31  148.46
+
+About 170 ps of the path is the buffer tree of the A buffer's select, which
+drives every bit of the row pair into all four units. Scan and the clock tree
+will eat the remaining margin, so the select is the first candidate for
+replication if the routed partition misses there.
+
+.. image:: subcore_place.png
+
+Top placement
+-------------
+
+Run 5 was the first placement of the real top netlist. It missed by 168 ps,
+on the scan ports, and the register paths alone by 25 ps in the staging
+engine's bank arbitration::
+
+    scan_out[3] (output)                        470.00  635.93  -165.93 (VIOLATED)
+    u_engine.address_next[11]  _48224_/D        941.70  967.00   -25.30 (VIOLATED)
+
+The partitions' scan chains reached the east edge through 540 um of wire
+inside the 500 ps half-period that the functional mode allows. Each partition
+chain now passes one top register on the way in and one on the way out. The
+engine's bank arbitration was rebuilt from one-hot state decoded a cycle
+earlier (``doc/top_physical.rst``, Engine paths). Run 6 meets with 60.7 ps to
+spare. Hold misses by 14.3 ps on the ``fill_data`` inputs, whose minimum input
+delay is zero, and is left to hold repair after the clock tree. The top was
+placed against a provisional partition abstract of 130 x 112 um. The real
+partition is 157.68 x 114.48 um, so the top's outline grows by about 110 um
+once the partition's views replace the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group (run 6)
+     - Worst slack
+   * - ``clk``, register to register
+     - +66.8 ps
+   * - ``clk``, all
+     - +60.7 ps (``cmd_valid`` to the ``cmd_ready`` register)
+   * - Scan outputs, scan inputs
+     - +116 ps, +173 ps
+   * - ``reg_clk``
+     - over 4,200 ps
+   * - Crossing and reset bounds
+     - over 6,400 ps
+
+.. image:: top_place.png
