@@ -120,3 +120,11 @@ test:
 .PHONY: scan-shift-subcore
 scan-shift-subcore: $(SUBCORE)/final.odb
 	python3 tests/scan/scan_shift.py $(SUBCORE)/final.odb $(SUBCORE)/scan_chains.tsv --out $(BUILD)/scan_shift_subcore
+
+# the specification's targets that the sign-off does not measure
+.PHONY: targets-subcore targets-top
+targets-subcore: $(SUBCORE)/final.odb
+	openroad -python -exit -no_splash scripts/check_targets.py partition $(SUBCORE)/final.odb
+targets-top: $(TOP_BUILD)/place.odb
+	openroad -python -exit -no_splash scripts/check_targets.py top $(TOP_BUILD)/place.odb
+	bash tests/check_targets_rejects.sh $(TOP_BUILD)/place.odb
