@@ -1,16 +1,10 @@
 # eland_subcore clock tree and post-tree timing repair
 source flow/common/platform.tcl
 source flow/eland_subcore/config.tcl
+source flow/eland_subcore/backend.tcl
 set build_dir $::env(BUILD_DIR)
 
-read_db $build_dir/scan.odb
-read_libraries $macros {slow fast}
-set ::eland_scan_en_free 1
-read_sdc constraints/$design.func.sdc
-set_dont_use_cells
-set_wire_parasitics
-
-set_routing_layers_from $min_routing_layer $max_routing_layer $min_clock_layer
+open_stage $build_dir/scan.odb
 
 set block [ord::get_db_block]
 set vt_suffix [asap7_cell_suffix [lindex $::asap7_synth_vts 0]]
@@ -29,15 +23,78 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins set aside"
 
-# One buffer type at every level. BUFx12f in the flops' Vt drives a leaf
-# cluster of SDFH clock pins with a slew well inside the 60 ps limit at the
-# typical corner, and its strength keeps the tree to few levels on a block
-# this small, which keeps the insertion delay that the top must allow for.
-# Dummy loads are off because the builder finds no master for the one it
-# picks (CTS-0118 on CKINVDCx9p33_ASAP7_75t_R).
-set tree_buffer BUFx12f$vt_suffix
+# One buffer type at every level, BUFx24 in the flops' Vt. With a single
+# type the builder's delay model matches what it places. In trials on this
+# block it gave about 40 ps of skew at the slow corner, against 55 to 60 ps
+# with BUFx12f alone or with a mix of BUFx4 to BUFx12f. Dummy loads are
+# off because the builder finds no master for the one it picks (CTS-0118
+# on CKINVDCx9p33_ASAP7_75t_R).
+set tree_buffer BUFx24$vt_suffix
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# The builder delays the ungated register tree behind a chain of delay
+# buffers to meet the clock gates' subtrees, and overshoots: ungated flops
+# came about 60 ps after the gated ones at the slow corner. Bypass delay
+# buffers at the head of that chain while the ungated flops stay more than
+# half a buffer late.
+proc gated_flop {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc group_means {} {
+    set sums {0.0 0.0}
+    set counts {0 0}
+    foreach {pin arrival} [flop_clock_arrivals slow] {
+        set group [gated_flop $pin]
+        lset sums $group [expr {[lindex $sums $group] + $arrival}]
+        lset counts $group [expr {[lindex $counts $group] + 1}]
+    }
+    return [list [expr {[lindex $sums 0] / [lindex $counts 0]}] [expr {[lindex $sums 1] / [lindex $counts 1]}]]
+}
+
+proc bypass_buffer {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    foreach iterm [$output getITerms] {
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+}
+
+estimate_parasitics -placement
+set clock_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+while {1} {
+    lassign [group_means] ungated gated
+    puts [format "cts: ungated flops %.1f ps, gated flops %.1f ps" [expr {$ungated * 1e12}] [expr {$gated * 1e12}]]
+    set head ""
+    foreach iterm [$clock_net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match delaybuf_* [$inst getName]]} continue
+        # only a chain that ends on the register tree's root
+        set next $inst
+        while {[string match delaybuf_* [$next getName]]} {
+            set loads [[[$next findITerm Y] getNet] getITerms]
+            set next [[lindex [lmap load $loads {expr {[$load isInputSignal] ? $load : [continue]}}] 0] getInst]
+        }
+        if {[string match clkbuf_regs_* [$next getName]]} {
+            set head $inst
+        }
+    }
+    if {$head eq "" || $ungated - $gated < 15e-12} break
+    puts "cts: bypassing [$head getName]"
+    bypass_buffer $head
+    estimate_parasitics -placement
+}
 
 # Each SRAM clock pin gets a buffer of the tree's type, fed from the same
 # net as the nearest leaf buffer of the ungated tree, so that the pin sits
@@ -116,13 +173,19 @@ estimate_parasitics -placement
 report_stage_timing $build_dir/cts_tree_timing.rpt 3
 report_clock_skew -digits 1 > $build_dir/cts_skew.rpt
 report_clock_latency -digits 1 >> $build_dir/cts_skew.rpt
-set srams [lsort -unique [lmap iterm $sram_clock_pins {[$iterm getInst] getName}]]
-report_checks -from [get_cells $srams] -group_path_count 5 -format full_clock_expanded \
-    > $build_dir/cts_sram_clock.rpt
+set srams [get_cells -of_objects [get_pins -of_objects [get_nets sram_clock_*] -filter "direction == input"]]
+report_checks -from $srams -group_path_count 5 -format full_clock_expanded > $build_dir/cts_sram_clock.rpt
+report_checks -to $srams -group_path_count 5 -format full_clock_expanded >> $build_dir/cts_sram_clock.rpt
 
 # setup, then hold with a small margin for flat timing at the top
 repair_timing -setup -setup_margin 0 -max_utilization 80 -verbose
+
+# The HB delay cells are freed for hold repair alone. The platform bars
+# them with the other weak *xp* sizes, and BUFx2 chains took 4,750 buffers.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -max_utilization 80 -verbose
+set_dont_use $delay_cells
 
 global_connect
 detailed_placement
@@ -130,7 +193,8 @@ optimize_mirroring
 check_placement -verbose -report_file_name $build_dir/cts_check.rpt
 
 estimate_parasitics -placement
-report_stage_timing $build_dir/cts_timing.rpt
+report_corner_timing $build_dir/cts_timing.rpt {slow fast}
+report_flop_clock $build_dir/cts_clock.rpt {slow fast}
 report_stage_area $build_dir/cts_area.rpt
 report_design_area
 write_db $build_dir/cts.odb

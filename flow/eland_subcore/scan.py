@@ -1,14 +1,4 @@
 # eland_subcore scan insertion on the placed database (openroad -python)
-#
-# Every DFFHQN flop becomes the SDFH scan flop of the same size and Vt, and
-# the flops are stitched into eight chains by placement. The flops are cut
-# into eight bands of equal count from west to east. Each band is split again
-# at its median x: the west half is walked north and the east half south, in
-# strips that alternate direction, so a chain starts and ends near the scan
-# pins on the south edge. SDFH has only QN, so every stage inverts.
-#
-# With SCAN_CHECK=DATABASE the script only traces the chains of that
-# database against the chain list and exits non-zero on any difference.
 import os
 import re
 import sys
@@ -138,6 +128,9 @@ def self_test():
     print("scan self-test: synchronizer rule rejects both bad chains and passes the good one")
 
 
+# SCAN_SELF_TEST runs the synchronizer rule on made-up chains. SCAN_CHECK
+# names a database whose chains are traced against the list, and nothing
+# is changed.
 if os.environ.get("SCAN_SELF_TEST"):
     self_test()
     sys.exit(0)
@@ -168,7 +161,8 @@ tcl("set_dont_use_cells")
 tcl("set_wire_parasitics")
 tcl("set_routing_layers_from $min_routing_layer $max_routing_layer $min_clock_layer")
 
-# scan flop swap, keeping name, place and connections
+# Scan flop swap, keeping name, place and connections. SDFH has only QN, as
+# the DFFHQN it replaces, so every stage of a chain inverts.
 swap = re.compile(r"^DFFHQN(x\d)_ASAP7_75t_(L|R|SL)$")
 flops = []
 for inst in sorted(block.getInsts(), key=lambda inst: natural_key(inst.getName())):
@@ -199,7 +193,10 @@ if len(flops) > chain_count * chain_limit:
     raise SystemExit(f"{len(flops)} flops exceed {chain_count} chains of {chain_limit}")
 
 
-# chain order by placement
+# Chain order by placement. The flops are cut into eight bands of equal
+# count from west to east, and each band again at its median x. The west
+# half is walked north and the east half south, in strips that alternate
+# direction, so a chain starts and ends near the scan pins on the south edge.
 def centre(inst):
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
@@ -217,6 +214,21 @@ def serpentine(members, northward):
     return order
 
 
+# Flops behind one clock gate stay together, ordered by their mean height,
+# so that neighbours in a chain share most of their clock path. Shift paths
+# between clock domains took two or three hold buffers each.
+def walk(members, northward):
+    domains = {}
+    for inst in members:
+        net = inst.findITerm("CLK").getNet()
+        domains.setdefault(net.getName() if net else "", []).append(inst)
+    order = []
+    for group in sorted(domains.values(), key=lambda group: sum(centre(inst)[1] for inst in group) / len(group),
+                        reverse=not northward):
+        order += serpentine(group, northward)
+    return order
+
+
 by_x = sorted(flops, key=lambda inst: centre(inst))
 chains = {}
 start = 0
@@ -225,7 +237,7 @@ for chain in range(chain_count):
     band = by_x[start:start + size]
     start += size
     half = len(band) // 2
-    chains[chain] = serpentine(band[:half], True) + serpentine(band[half:], False)
+    chains[chain] = walk(band[:half], True) + walk(band[half:], False)
 
 # keep each synchronizer's stages adjacent, first stage before the second
 for chain, members in chains.items():
@@ -241,26 +253,34 @@ if problems:
 
 
 # scan enable: the net behind the scan_en port buffer, which already feeds
-# the clock gates' SE pins
-def buffered_net(port_name):
-    net = block.findBTerm(port_name).getNet()
-    for iterm in net.getITerms():
-        if iterm.isInputSignal() and is_buffer(iterm.getInst().getMaster()):
-            return output_iterm(iterm.getInst()).getNet()
-    return net
+# the clock gates' SE pins. A port without its own buffer gets one, and
+# every load of the port moves behind it.
+vt_suffix = tcl("asap7_cell_suffix [lindex $::asap7_synth_vts 0]")
+enable_port = block.findBTerm("scan_en").getNet()
+port_loads = [iterm for iterm in enable_port.getITerms() if iterm.isInputSignal()]
+if len(port_loads) == 1 and is_buffer(port_loads[0].getInst().getMaster()):
+    scan_enable = output_iterm(port_loads[0].getInst()).getNet()
+else:
+    port_buffer = odb.dbInst_create(block, database.findMaster("BUFx4" + vt_suffix), "scan_enable_port_buffer")
+    box = block.findBTerm("scan_en").getBBox()
+    port_buffer.setLocation((box.xMin() + box.xMax()) // 2, block.getCoreArea().yMin())
+    port_buffer.setPlacementStatus("PLACED")
+    scan_enable = odb.dbNet_create(block, "scan_enable")
+    for iterm in port_loads:
+        iterm.connect(scan_enable)
+    input_iterm(port_buffer).connect(enable_port)
+    output_iterm(port_buffer).connect(scan_enable)
 
-
-scan_enable = buffered_net("scan_en")
 gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
 for gate in gates:
     net = gate.findITerm("SE").getNet()
     # follow the enable back through repair buffers to the port
     hops = 0
-    while net is not None and net != scan_enable and hops < 20:
+    while net is not None and net != enable_port and hops < 20:
         driver = net.getFirstOutput()
         net = input_iterm(driver.getInst()).getNet() if driver and is_buffer(driver.getInst().getMaster()) else None
         hops += 1
-    if net != scan_enable:
+    if net != enable_port:
         raise SystemExit(f"clock gate {gate.getName()} has SE off scan_en")
 print(f"scan: {len(gates)} clock gates have SE on scan_en")
 
@@ -303,7 +323,6 @@ def location_of(iterm):
     return int(x * dbu), int(y * dbu)
 
 
-vt_suffix = tcl("asap7_cell_suffix [lindex $::asap7_synth_vts 0]")
 leaves = [(location_of(flop.findITerm("SE")), flop.findITerm("SE")) for flop in flops]
 leaf_buffers = drive_clusters(scan_enable, leaves, 48, database.findMaster("BUFx6f" + vt_suffix), "leaf")
 trunk_buffers = drive_clusters(scan_enable, leaf_buffers, 16, database.findMaster("BUFx12f" + vt_suffix), "trunk")
