@@ -79,6 +79,16 @@ estimates.
      - not run
      - 34,044 cells
      - `Top placement`_
+   * - 7
+     - eland_subcore, DOT_LENGTH 4
+     - routed, GDS, views, sign-off run
+     - -15.7 (SS, extracted)
+     - -53.7
+     - -6.0 (FF)
+     - 0
+     - 0
+     - 46,622 cells, 48.5% with SRAMs
+     - `Partition routed and signed off in part`_
 
 First synthesis and DOT_LENGTH
 ------------------------------
@@ -196,3 +206,43 @@ once the partition's views replace the abstract.
      - over 6,400 ps
 
 .. image:: top_place.png
+
+Partition routed and signed off in part
+---------------------------------------
+
+Run 7 took the placed partition of run 4 through scan, the clock tree,
+routing and finishing, then ran the sign-off on it. Scan swapped the 4,604
+flops and stitched eight chains of 575 and 576 flops. The tree (BUFx24, clock
+wires estimated on M5) has 47.3 ps of skew at SS and 40.7 ps at FF, with
+latencies of 235 to 282 ps at SS. The SRAM clock pins hang on the register tree
+through buffers of their own. Hold repair used 4,752 BUFx2 cells, which is
+most of the growth from 41,225 to 46,622 cells. The committed ``cts.tcl`` now
+repairs hold with HB delay cells, which needed 314 cells in a trial through
+the clock tree, but that version has not been routed. Detailed routing took
+94 minutes on four threads, and its markers fell from 7,994 to 0 in five
+passes.
+
+The scan shift simulation passed on the routed database (``SCAN PASS: 8
+chains shifted``). The sign-off run passed lock, size, design, structure,
+grid, parasitics, corners, placement, equivalence, LVS, crossings,
+exceptions, constrained, clocks, bench, macros, power, routing and coverage.
+It failed these, all now in ``signoff/pending``::
+
+    fail setup/func/SS: -0.015705 ns, u_issue/a_format[1] to g_unit[1].u_dpu/s1_main_term[24]; 8 of 9962 endpoints
+    fail hold/func/FF: -0.005986 ns, mac_address[32] to g_unit[1].u_dpu/s1_main_term[26]/SI; 42 of 9962 endpoints
+    fail slew/func/SS: 764 pins over; worst g_unit[0].u_dpu/u_final_tree/_266_/B 1.253 ns (at most 0.32)
+    fail drop/VDD: 0.70586 % (at most 0.4), 4.94 mV at g_unit[2].u_accumulator/u_ram/u_sram (74.596, 40.704)
+    fail drop/VSS: 0.91786 % (at most 0.4), 6.42 mV at sram_clock_buffer_7 (90.288, 55.62)
+
+The workload's power in the partition is 51.4 mW, SRAM adders included. The
+drop map below (VDD above VSS, 1 um bins, blue to red over 0 to 6.42 mV) shows
+where it goes: the accumulator SRAMs' supply points and the SRAM clock
+buffers on the block's east side, which sit under the same few M5 straps. The
+rest of the partition stays under about 2 mV. The fix is denser M5 straps over
+and beside the accumulator block and the clock buffers spread along it. The
+sdc check also bound the functional scan ports to the 600 ps budget, because
+the first matching port entry binds; the scan entry now comes first. The
+drc, gate-level simulation, rtl and mutant checks had not finished when this
+record was written.
+
+.. image:: subcore_ir.png

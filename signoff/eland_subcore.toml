@@ -8,6 +8,15 @@ gds = "build/eland_subcore/final.gds"
 
 # The partition's own budgets: its inputs are captured and its outputs driven
 # by flops at the pins, so the top sees simple 600 ps budgets on each side.
+# Scan ports take half the period in the functional mode, and come first
+# because the first entry that matches a port binds it.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+optional = true
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -15,13 +24,6 @@ input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-optional = true
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = "*"

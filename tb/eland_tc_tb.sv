@@ -535,7 +535,9 @@ module eland_tc_tb;
   initial begin
     forever begin
       @(posedge clk);
-      if (res_valid === 1'b1 && res_ready === 1'b1) check_beat(res_data, res_tag, res_last);
+      // Outputs are judged only once the first reset has acted: a gate-level
+      // run starts its flops at random, so res_valid can be high before that.
+      if (checks_on && res_valid === 1'b1 && res_ready === 1'b1) check_beat(res_data, res_tag, res_last);
     end
   end
 
