@@ -241,8 +241,28 @@ buffers on the block's east side, which sit under the same few M5 straps. The
 rest of the partition stays under about 2 mV. The fix is denser M5 straps over
 and beside the accumulator block and the clock buffers spread along it. The
 sdc check also bound the functional scan ports to the 600 ps budget, because
-the first matching port entry binds; the scan entry now comes first. The
-drc, gate-level simulation, rtl and mutant checks had not finished when this
-record was written.
+the first matching port entry binds; the scan entry now comes first, and the
+early run passes it. DRC and the rtl check passed. The partition's own mutant
+draw caught 25 of 30 against 26: a lost reset of ``result_valid``, which the
+top never reads, and two infinity paths of unit 2 that no case reaches through
+an accumulate of infinity survived. The record check failed for want of a
+``runs/signoff.csv``, since the run was not made with ``--record``. Gate-level
+runs failed at cycle 1, because the bench took a result beat before the first
+reset had acted; the bench now waits for it, and gate-level simulation has
+not been run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off check (run 7)
+     - Result
+   * - lock, size, design, structure, grid, parasitics, corners, placement,
+       equiv, lvs, crossings, exceptions, constrained, clocks, bench, macros,
+       power, routing, coverage, rtl, drc
+     - pass
+   * - ir, slack, electrical, sdc, gatesim, mutants, record
+     - fail (``signoff/pending``)
+   * - antenna, frozen, rebuilt, levels, goals, faults
+     - not applicable
 
 .. image:: subcore_ir.png
