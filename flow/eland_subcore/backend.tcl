@@ -1,4 +1,4 @@
-# eland_subcore back-end helpers, shared by the stages after placement
+# eland_subcore back-end procedures, shared by the stages after placement
 
 # Setup and hold at each corner, then the worst paths of each
 proc report_corner_timing {file corners} {
