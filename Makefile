@@ -128,3 +128,6 @@ targets-subcore: $(SUBCORE)/final.odb
 targets-top: $(TOP_BUILD)/place.odb
 	openroad -python -exit -no_splash scripts/check_targets.py top $(TOP_BUILD)/place.odb
 	bash tests/check_targets_rejects.sh $(TOP_BUILD)/place.odb
+
+# full rebuild and sign-off of both levels, outside CI
+-include flow/signoff.mk

@@ -20,6 +20,9 @@ $(SUBCORE)/cts.inputs: FORCE
 $(SUBCORE)/route.inputs: FORCE
 	$(call content_stamp,$(BACKEND_COMMON) $(SUBCORE_FLOW)/route.tcl $(SUBCORE_SDC))
 
+$(SUBCORE)/eco.inputs: FORCE
+	$(call content_stamp,$(BACKEND_COMMON) $(SUBCORE_FLOW)/eco.tcl $(SUBCORE_SDC))
+
 $(SUBCORE)/finish.inputs: FORCE
 	$(call content_stamp,$(BACKEND_COMMON) $(SUBCORE_FLOW)/finish.tcl $(SUBCORE_SDC))
 
@@ -41,7 +44,13 @@ $(SUBCORE)/route.odb: $(SUBCORE)/cts.odb $(SUBCORE)/route.inputs
 	$(call logged,env $(SUBCORE_ENV) $(OPENROAD) -exit -threads $(BACKEND_THREADS) $(SUBCORE_FLOW)/route.tcl,$(SUBCORE)/route.log)
 	@grep -E '^route:|GRT-0096|Total' $(SUBCORE)/route.log | tail -4
 
-$(SUBCORE)/final.odb: $(SUBCORE)/route.odb $(SUBCORE)/finish.inputs
+# timing ECO on the routed database
+$(SUBCORE)/eco.odb: $(SUBCORE)/route.odb $(SUBCORE)/eco.inputs
+	$(call logged,env $(SUBCORE_ENV) $(OPENROAD) -exit -threads $(BACKEND_THREADS) $(SUBCORE_FLOW)/eco.tcl,$(SUBCORE)/eco.log)
+	@grep -E '^eco:' $(SUBCORE)/eco.log
+	@head -4 $(SUBCORE)/eco_before_timing.rpt
+
+$(SUBCORE)/final.odb: $(SUBCORE)/eco.odb $(SUBCORE)/finish.inputs
 	$(call logged,env $(SUBCORE_ENV) $(OPENROAD) -exit -threads $(BACKEND_THREADS) $(SUBCORE_FLOW)/finish.tcl,$(SUBCORE)/finish.log)
 	@head -4 $(SUBCORE)/final_timing.rpt
 
@@ -82,10 +91,11 @@ check-scan-subcore: $(SUBCORE)/final.odb
 	    echo "scan check passed a database without chains"; exit 1; \
 	else tail -1 $(SUBCORE)/scan_check_rejects.log; fi
 
-.PHONY: scan-subcore cts-subcore route-subcore finish-subcore gds-subcore views-subcore backend-subcore check-scan-subcore
+.PHONY: scan-subcore cts-subcore route-subcore eco-subcore finish-subcore gds-subcore views-subcore backend-subcore check-scan-subcore
 scan-subcore: $(SUBCORE)/scan.odb
 cts-subcore: $(SUBCORE)/cts.odb
 route-subcore: $(SUBCORE)/route.odb
+eco-subcore: $(SUBCORE)/eco.odb
 finish-subcore: $(SUBCORE)/final.odb
 gds-subcore: $(SUBCORE)/final.gds
 views-subcore: $(foreach corner,ss tt ff,$(SUBCORE)/eland_subcore_$(corner).lib)

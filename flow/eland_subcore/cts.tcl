@@ -29,9 +29,19 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins set aside"
 # with BUFx12f alone or with a mix of BUFx4 to BUFx12f. Dummy loads are
 # off because the builder finds no master for the one it picks (CTS-0118
 # on CKINVDCx9p33_ASAP7_75t_R).
+#
+# A clock wire of 200 um costs about 60 ps here, and mostly wire delay,
+# which does not shrink at the fast corner as cell delay does. With the
+# builder's defaults one level-2 buffer drove 18 leaves spread over 60 um,
+# and the issue flops on the north edge came 70 ps after the mean at FF, so
+# their input paths could not meet hold at FF and setup at SS together.
+# Buffers every 25 um on the trunk and clusters of at most 30 um bring the
+# skew at global route from 64 ps to 43 ps and the port flops to within
+# 30 ps of the mean.
 set tree_buffer BUFx24$vt_suffix
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+    -distance_between_buffers 25 -sink_clustering_max_diameter 30
 
 # The builder delays the ungated register tree behind a chain of delay
 # buffers to meet the clock gates' subtrees, and overshoots: ungated flops
@@ -177,14 +187,20 @@ set srams [get_cells -of_objects [get_pins -of_objects [get_nets sram_clock_*] -
 report_checks -from $srams -group_path_count 5 -format full_clock_expanded > $build_dir/cts_sram_clock.rpt
 report_checks -to $srams -group_path_count 5 -format full_clock_expanded >> $build_dir/cts_sram_clock.rpt
 
-# setup, then hold with a small margin for flat timing at the top
+# setup, then hold with a margin for flat timing at the top, where a
+# partition's hold reads 4 to 6 ps worse than alone
 repair_timing -setup -setup_margin 0 -max_utilization 80 -verbose
 
 # The HB delay cells are freed for hold repair alone. The platform bars
 # them with the other weak *xp* sizes, and BUFx2 chains took 4,750 buffers.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_utilization 80 -verbose
+repair_timing -hold -hold_margin 10 -max_utilization 80 -verbose
+
+# Delay cells are weak, so slew and load are repaired after them, and hold
+# once more for what that buffering undid.
+repair_design -max_utilization 80
+repair_timing -hold -hold_margin 10 -max_utilization 80
 set_dont_use $delay_cells
 
 global_connect

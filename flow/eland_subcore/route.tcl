@@ -15,6 +15,22 @@ global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_timing $build_dir/global_route_timing.rpt {slow fast}
 
+# Repair on the routed estimates: slew and load, setup with a margin for
+# what extraction adds, then hold with the delay cells freed again
+global_route -start_incremental
+repair_design -max_utilization 85
+repair_timing -setup -setup_margin 10 -max_utilization 85
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -max_utilization 85
+set_dont_use $delay_cells
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_corner_timing $build_dir/repair_route_timing.rpt {slow fast}
+
 # The layers set for the stage stop at M6. M7 and up belong to the top,
 # which reaches the partition's M6 supply straps from M7.
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1

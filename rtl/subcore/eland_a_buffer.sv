@@ -10,7 +10,7 @@ module eland_a_buffer (
   input  logic [63:0]  load_index,
   input  logic [15:0]  load_scale,
 
-  input  logic         select,
+  input  logic [1:0]   select,
   output logic [127:0] data,
   output logic [63:0]  index,
   output logic [15:0]  scale
@@ -35,6 +35,14 @@ module eland_a_buffer (
     end
   end
 
-  assign {scale, index, data} = select ? g_slot[1].contents : g_slot[0].contents;
+  // Row r of the pair uses its own copy of the select.
+  for (genvar row = 0; row < 2; row++) begin : g_row
+    logic [SLOT_WIDTH-1:0] chosen;
+
+    assign chosen = select[row] ? g_slot[1].contents : g_slot[0].contents;
+    assign data[64 * row +: 64] = chosen[64 * row +: 64];
+    assign index[32 * row +: 32] = chosen[128 + 32 * row +: 32];
+    assign scale[8 * row +: 8] = chosen[192 + 8 * row +: 8];
+  end
 
 endmodule

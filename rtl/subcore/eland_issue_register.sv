@@ -23,10 +23,10 @@ module eland_issue_register (
   output logic [2:0]   row,
   output logic [4:0]   column,
   output logic         clear,
-  output logic [1:0]   a_format,
-  output logic [1:0]   b_format,
-  output logic         sparse,
-  output logic         a_select,
+  output logic [3:0][1:0] a_format,
+  output logic [3:0][1:0] b_format,
+  output logic [3:0]   sparse,
+  output logic [1:0]   a_select,
   output logic [255:0] b_data,
   output logic [15:0]  b_scale,
   output logic         a_load,
@@ -52,16 +52,34 @@ module eland_issue_register (
     row <= issue_row;
     column <= issue_column;
     clear <= issue_clear;
-    a_format <= issue_a_format;
-    b_format <= issue_b_format;
-    sparse <= issue_sparse;
-    a_select <= issue_a_select;
     b_data <= issue_b_data;
     b_scale <= issue_b_scale;
     a_buffer <= issue_a_buffer;
     a_data <= issue_a_data;
     a_index <= issue_a_index;
     a_scale <= issue_a_scale;
+  end
+
+  // The formats, sparse flag and A select fan out to every lane of the array, so each unit gets
+  // its own copy and each row of the A buffer its own select.
+  for (genvar unit = 0; unit < 4; unit++) begin : g_unit_control
+    eland_control_copy #(
+      .WIDTH (5)
+    ) u_copy (
+      .clk (clk),
+      .d   ({issue_a_format, issue_b_format, issue_sparse}),
+      .q   ({a_format[unit], b_format[unit], sparse[unit]})
+    );
+  end
+
+  for (genvar row = 0; row < 2; row++) begin : g_row_select
+    eland_control_copy #(
+      .WIDTH (1)
+    ) u_copy (
+      .clk (clk),
+      .d   (issue_a_select),
+      .q   (a_select[row])
+    );
   end
 
 endmodule

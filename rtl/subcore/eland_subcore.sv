@@ -54,10 +54,10 @@ module eland_subcore #(
   logic [2:0]   row;
   logic [4:0]   column;
   logic         clear;
-  logic [1:0]   a_format;
-  logic [1:0]   b_format;
-  logic         sparse;
-  logic         a_select;
+  logic [3:0][1:0] a_format;
+  logic [3:0][1:0] b_format;
+  logic [3:0]   sparse;
+  logic [1:0]   a_select;
   logic [255:0] b_data;
   logic [15:0]  b_scale;
   logic         a_load;
@@ -189,9 +189,9 @@ module eland_subcore #(
       .rst       (reset),
       .scan_en   (scan_en),
       .in_valid  (mac_issue),
-      .a_format  (a_format),
-      .b_format  (b_format),
-      .sparse    (sparse),
+      .a_format  (a_format[unit]),
+      .b_format  (b_format[unit]),
+      .sparse    (sparse[unit]),
       .a_row     (row_pair_data[64 * R +: 8 * DOT_LENGTH]),
       .a_index   (row_pair_index[32 * R +: 4 * DOT_LENGTH]),
       .a_scale   (row_pair_scale[8 * R +: 8]),
