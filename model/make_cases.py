@@ -15,7 +15,8 @@ from eland.layout import (GemmOperands, a_region, b_region, chunk_positions,  # 
                           gemm_command, scale_region, store_command, sync_command,
                           OPCODE_SYNC, STAGING_WORDS)
 from eland.machine import Machine, flushed_count, saved_command  # noqa: E402
-from eland.numerics import FORMAT_E2M1, FORMAT_E4M3, FORMAT_E5M2  # noqa: E402
+from eland.numerics import (FORMAT_E2M1, FORMAT_E4M3, FORMAT_E5M2, dot_chunk,  # noqa: E402
+                           fp32_add, fp32_is_infinity, fp32_is_nan)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -195,10 +196,15 @@ def case_sparse_fp4(dot_length):
     case = Case("sparse_fp4", 14, dot_length)
     back, back_bases, base = background(case, 0, FORMAT_E2M1, FORMAT_E2M1)
     operands = case.operands(8, 4, 2, FORMAT_E2M1, FORMAT_E2M1, sparse=True)
-    bases, _ = case.stage(operands, base)
+    bases, base = case.stage(operands, base)
+    # An 8 x 64 tile over four scale blocks (eight at DOT_LENGTH 8), so that
+    # all four scale words of a block are replaced every few chunks.
+    wide = case.operands(1, 32, 8, FORMAT_E2M1, FORMAT_E2M1, sparse=True)
+    wide_bases, _ = case.stage(wide, base)
     case.fill(signal=6)
     case.gemm(back, back_bases, accumulate=False, wait0=(6, 1))
-    case.gemm(operands, bases, accumulate=False, signal0=7)
+    case.gemm(operands, bases, accumulate=False)
+    case.gemm(wide, wide_bases, accumulate=True, signal0=7)
     case.store(0x44, wait0=(7, 1))
     return case
 
@@ -408,6 +414,155 @@ def special_lane(dot_length, row):
     return (row + row // 8) % dot_length
 
 
+# FP32 exponent fields with one bit clear or one bit set. As a power of two,
+# the first must not pass an adder's test for infinity or NaN, and the second
+# its test for zero, whichever operand it is.
+NEAR_SPECIAL_FIELDS = [0xFF ^ (1 << bit) for bit in range(8)]
+ONE_BIT_FIELDS = [1 << bit for bit in range(8)]
+
+# chunk kinds of the infinity tile, by row pair
+INFINITY_PATTERNS = [
+    ("one", "half", "plus", "small"),
+    ("half", "one", "minus", "small"),
+    ("two", "one", "plus", "small"),
+    ("plus", "plus", "minus", "small"),
+    ("one", "two", "plus", "small"),
+    ("nan", "plus", "small", "small"),
+    ("plus", "nan", "small", "small"),
+    ("both", "small", "plus", "small"),
+]
+
+
+def infinity_tile(dot_length):
+    """E5M2 64 x 64 tile of four chunks where infinities and powers of two
+    at the ends of the exponent range meet the accumulator in every unit.
+
+    B is +-1.0 in every lane. Column scales run through NEAR_SPECIAL_FIELDS
+    and ONE_BIT_FIELDS and every row's is 127, so a chunk of 1.0 in one lane
+    gives exactly the power of two whose FP32 exponent field is the column's
+    scale, and 0.5 and 2.0 give its neighbours.
+    """
+    rng = random.Random(21)
+    positions = dot_length
+    chunks = len(INFINITY_PATTERNS[0])
+    codes = {"one": 0x3C, "half": 0x38, "two": 0x40, "plus": 0x7C, "minus": 0xFC, "both": 0x7C}
+
+    def small(count):
+        return [e5m2_code(rng.getrandbits(1), rng.randint(-16, -10)) for _ in range(count)]
+
+    # The infinities after the first chunk take the lanes in turn, and there
+    # are eight of them, so each unit meets one in every lane at either length.
+    later = [(pair, chunk) for pair, pattern in enumerate(INFINITY_PATTERNS)
+             for chunk, kind in enumerate(pattern) if chunk > 0 and kind in ("plus", "minus")]
+
+    a = []
+    for row in range(64):
+        local_row = row % 16
+        pair = local_row // 2
+        elements = []
+        for chunk, kind in enumerate(INFINITY_PATTERNS[pair]):
+            turn = later.index((pair, chunk)) if (pair, chunk) in later else pair + chunk
+            lane = (turn + row // 16 + local_row % 2) % positions
+            values = [0] * positions if kind in ("one", "half", "two") else small(positions)
+            if kind == "nan":
+                values[lane] = rng.choice([0x7D, 0x7E, 0xFF])
+            elif kind != "small":
+                values[lane] = codes[kind]
+            if kind == "both":
+                values[(lane + 1) % positions] = 0xFC
+            elements += values
+        a.append(elements)
+    b = [[rng.choice([0x3C, 0xBC]) for _ in range(chunks * positions)] for _ in range(64)]
+    fields = NEAR_SPECIAL_FIELDS + ONE_BIT_FIELDS
+    b_scale = [[fields[(column // 2) % len(fields)]] for column in range(64)]
+    operands = GemmOperands(64, 64, chunks, FORMAT_E5M2, FORMAT_E5M2, False,
+                            a=a, a_index=None, a_scale=[[127]] * 64, b=b, b_scale=b_scale,
+                            dot_length=dot_length)
+    problems = infinity_coverage(operands)
+    if problems:
+        raise SystemExit("infinity tile: " + "; ".join(problems[:8]))
+    return operands
+
+
+def infinity_coverage(operands):
+    """What the infinity tile misses, per sub-core and unit, as text.
+
+    Every unit of every sub-core must add a finite value to an accumulator of
+    each infinity and each infinity to a finite accumulator, add infinities of
+    one sign and of both signs, and meet an infinite product of each sign in
+    every lane in a chunk after the first. On either side of an addition with
+    a finite value, it must take a power of two of every field in
+    NEAR_SPECIAL_FIELDS, and one of every field in ONE_BIT_FIELDS that is the
+    smaller operand.
+    """
+    positions = operands.positions
+    seen = set()
+    for row in range(operands.rows):
+        subcore = row // (2 * operands.row_pairs)
+        for column in range(operands.columns):
+            unit = (subcore, 2 * (row % 2) + column % 2)
+            accumulator = None
+            for chunk in range(operands.chunks):
+                window = slice(chunk * positions, (chunk + 1) * positions)
+                a_codes = operands.a[row][window]
+                b_codes = operands.b[column][window]
+                value = dot_chunk(a_codes, b_codes, operands.a_format, operands.b_format,
+                                  operands.a_scale[row][0], operands.b_scale[column][0])
+                if accumulator is None:
+                    accumulator = value
+                    continue
+                x_special = fp32_is_infinity(accumulator) or fp32_is_nan(accumulator)
+                y_special = fp32_is_infinity(value) or fp32_is_nan(value)
+                if fp32_is_infinity(accumulator) and not y_special:
+                    seen.add((unit, "infinite accumulator", accumulator >> 31))
+                if fp32_is_infinity(value) and not x_special:
+                    seen.add((unit, "infinite value", value >> 31))
+                if fp32_is_infinity(accumulator) and fp32_is_infinity(value):
+                    seen.add((unit, "two infinities", accumulator == value))
+                if not fp32_is_nan(value):
+                    for lane, (a_code, b_code) in enumerate(zip(a_codes, b_codes)):
+                        if a_code & 0x7F == 0x7C:
+                            seen.add((unit, "infinite product", lane, (a_code ^ b_code) >> 7))
+                if not x_special and not y_special:
+                    for operand, other, side in ((accumulator, value, "x"), (value, accumulator, "y")):
+                        field = (operand >> 23) & 0xFF
+                        if operand & 0x7FFFFF:
+                            continue
+                        if field in NEAR_SPECIAL_FIELDS:
+                            seen.add((unit, "near infinity", side, field))
+                        if field in ONE_BIT_FIELDS and (other >> 23) & 0xFF > field:
+                            seen.add((unit, "one-bit exponent", side, field))
+                accumulator = fp32_add(accumulator, value)
+
+    wanted = []
+    for subcore in range(operands.rows // (2 * operands.row_pairs)):
+        for number in range(4):
+            unit = (subcore, number)
+            wanted += [(unit, kind, sign) for kind in ("infinite accumulator", "infinite value")
+                       for sign in (0, 1)]
+            wanted += [(unit, "two infinities", same) for same in (True, False)]
+            wanted += [(unit, "infinite product", lane, sign) for lane in range(positions)
+                       for sign in (0, 1)]
+            wanted += [(unit, "near infinity", side, field) for side in ("x", "y")
+                       for field in NEAR_SPECIAL_FIELDS]
+            wanted += [(unit, "one-bit exponent", side, field) for side in ("x", "y")
+                       for field in ONE_BIT_FIELDS]
+    return [f"sub-core {goal[0][0]} unit {goal[0][1]}: no {' '.join(map(str, goal[1:]))}"
+            for goal in wanted if goal not in seen]
+
+
+def range_tile(dot_length):
+    """E5M2 64 x 64 tile of one scale block, with random row and column scales
+    from 1 to 200, so that chunk values and sums run from below the flush to
+    zero to beyond the overflow."""
+    rng = random.Random(22)
+    positions = chunk_positions(dot_length, FORMAT_E5M2, FORMAT_E5M2, False)
+    operands = random_operands(rng, 8, 32, 32 // positions, FORMAT_E5M2, FORMAT_E5M2, False, dot_length)
+    operands.a_scale = [random_scales(rng, 1, 1, 200) for _ in range(64)]
+    operands.b_scale = [random_scales(rng, 1, 1, 200) for _ in range(64)]
+    return operands
+
+
 def case_numerics(dot_length):
     case = Case("numerics", 20, dot_length)
     rng = case.rng
@@ -475,18 +630,21 @@ def case_numerics(dot_length):
     rounding.a_scale = [random_scales(rng, 1, 120, 134) for _ in range(64)]
     rounding.b_scale = [random_scales(rng, 1, 120, 134) for _ in range(64)]
 
+    tiles = {"specials": specials, "mixed": mixed, "rounding": rounding,
+             "infinities": infinity_tile(dot_length), "wide": range_tile(dot_length)}
     base = 0
-    first = []
-    for operands in (specials, mixed, rounding):
-        bases, base = case.stage(operands, base)
-        first.append((operands, bases))
+    placed = {}
+    for name, operands in tiles.items():
+        placed[name], base = case.stage(operands, base)
     case.fill(signal=0)
-    for number, (operands, bases) in enumerate(first):
+    # The rounding tile comes last and clears the whole array, so that the
+    # next phase accumulates on finite values.
+    order = [("specials", 0x60, False), ("mixed", 0x61, False), ("infinities", 0x68, False),
+             ("wide", 0x69, False), ("rounding", 0x62, False), ("rounding", 0x63, True)]
+    for number, (name, tag, accumulate) in enumerate(order):
         handshake = {"wait0": (0, 1)} if number == 0 else {}
-        case.gemm(operands, bases, accumulate=False, **handshake)
-        case.store(0x60 + number)
-    case.gemm(rounding, first[2][1], accumulate=True)
-    case.store(0x63)
+        case.gemm(tiles[name], placed[name], accumulate=accumulate, **handshake)
+        case.store(tag)
 
     # several scale blocks over all groups of eight column pairs, then small tiles
     case.new_phase()

@@ -81,11 +81,14 @@ def to_fp32(values):
     """float32 with a 24-bit significand at every exponent, then flush to zero.
 
     Small values are scaled up before the conversion, because numpy would
-    round them as float32 subnormals.
+    round them as float32 subnormals. The flush is made on the float64 value
+    before it is narrowed, because a value just below 2^-126 would otherwise
+    be rounded a second time, on the subnormal grid, up to 2^-126.
     """
     small = np.abs(values) < 2.0 ** -100
     scaled = np.ldexp(values, np.where(small, 64, 0).astype(np.int32)).astype(np.float32)
     rounded = np.ldexp(scaled.astype(np.float64), np.where(small, -64, 0).astype(np.int32))
+    rounded = np.where(np.abs(rounded) < SMALLEST_NORMAL, np.copysign(0.0, values), rounded)
     with np.errstate(over="ignore"):
         result = rounded.astype(np.float32)
     return flush(result, values)

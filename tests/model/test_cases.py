@@ -89,6 +89,18 @@ class Crosschecking(unittest.TestCase):
         result = tile_values(operands)[0]
         self.assertEqual(int(result[0, 0].view(np.uint32)), expected)
 
+    def test_flush_after_rounding(self):
+        # the chunk sum is 2^-126 (1 - 4.8e-8), which rounds down at 24 bits
+        # and flushes to -0, and must not be rounded again up to -2^-126
+        a = [[0x0B, 0xE0, 0x05, 0x19]] + [[0] * 4 for _ in range(7)]
+        b = [[0x60, 0x68, 0xE2, 0x21], [0] * 4]
+        operands = GemmOperands(8, 2, 1, FORMAT_E5M2, FORMAT_E5M2, False, a=a, a_index=None,
+                                a_scale=[[93]] * 8, b=b, b_scale=[[15]] * 2, dot_length=4)
+        expected = dot_chunk(a[0], b[0], FORMAT_E5M2, FORMAT_E5M2, 93, 15)
+        self.assertEqual(expected, 0x80000000)
+        result = tile_values(operands)[0]
+        self.assertEqual(int(result[0, 0].view(np.uint32)), expected)
+
     def test_detects_undefined_accumulators(self):
         check = Crosscheck()
         accumulators = [[0] * 64 for _ in range(64)]
@@ -107,6 +119,20 @@ class Crosschecking(unittest.TestCase):
             return case
         with self.assertRaisesRegex(SystemExit, "order of fills and commands"):
             make_cases.build(careless, 8)
+
+
+class InfinityTile(unittest.TestCase):
+
+    def test_detects_missing_cases(self):
+        operands = make_cases.infinity_tile(4)
+        self.assertEqual(make_cases.infinity_coverage(operands), [])
+        for row in range(32, 48):
+            operands.a[row] = [0x3C if code == 0x7C else code for code in operands.a[row]]
+        problems = make_cases.infinity_coverage(operands)
+        self.assertTrue(problems)
+        self.assertTrue(all(problem.startswith("sub-core 2") for problem in problems), problems)
+        operands.b_scale = [[127]] * 64
+        self.assertTrue(any("near infinity" in problem for problem in make_cases.infinity_coverage(operands)))
 
 
 if __name__ == "__main__":
