@@ -1,0 +1,77 @@
+# Full rebuild and sign-off of both levels, included by the root Makefile
+
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_STEPS_DIR := $(SIGNOFF_OUT)/steps
+SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
+
+# Steps call make through this name rather than $(MAKE) itself, so that
+# make -n signoff lists them without running the sub-makes.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+
+# The maps quote drop against the 0.7 V that sign-off's ir check uses.
+IR_MAP_SUPPLY ?= 0.7
+
+# The top's scan shift joins the list once a makefile defines it.
+SCAN_SHIFT_TOP := $(if $(shell grep -l '^scan-shift-top *:' $(MAKEFILE_LIST) 2>/dev/null),scan-shift-top)
+
+SIGNOFF_STEPS := backend-subcore backend-top signoff-subcore signoff-top \
+	scan-shift-subcore $(SCAN_SHIFT_TOP) xstate targets-subcore targets-top \
+	flat-timing ir-map-subcore ir-map-top
+
+# OPEN and PARTIAL exit 0 as well, so a level passes on a PASS verdict only.
+signoff_level = signoff run signoff/$(1).toml --record --out $(SIGNOFF_OUT)/$(1) \
+	&& grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/$(1)/report.json
+
+ir_map = python3 scripts/ir_map.py $(2) $(IR_MAP_SUPPLY) \
+	$(SIGNOFF_OUT)/$(1)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/$(1)/ir/VSS.voltage.csv
+
+# step commands
+step.backend-subcore = $(SIGNOFF_MAKE) gds-subcore views-subcore
+step.backend-top = $(SIGNOFF_MAKE) backend-top
+step.signoff-subcore = $(call signoff_level,eland_subcore)
+step.signoff-top = $(call signoff_level,eland_tc)
+step.scan-shift-subcore = $(SIGNOFF_MAKE) scan-shift-subcore
+step.scan-shift-top = $(SIGNOFF_MAKE) scan-shift-top
+step.xstate = bash tests/xstate/run.sh
+step.targets-subcore = $(SIGNOFF_MAKE) targets-subcore
+step.targets-top = $(SIGNOFF_MAKE) targets-top
+step.flat-timing = bash scripts/flat_timing.sh --out $(BUILD)/flat_timing
+step.ir-map-subcore = $(call ir_map,eland_subcore,runs/subcore_ir.png)
+step.ir-map-top = $(call ir_map,eland_tc,runs/top_ir.png)
+
+# Run one step into its log and keep pass or fail. The line itself always
+# succeeds, so a failed step never stops the ones after it.
+define signoff_step
+	@echo "signoff step $(1)"
+	@if ( $(step.$(1)) ) > $(SIGNOFF_STEPS_DIR)/$(1).log 2>&1; then echo pass; else echo "fail (exit $$?)"; fi \
+	    > $(SIGNOFF_STEPS_DIR)/$(1).result; cat $(SIGNOFF_STEPS_DIR)/$(1).result
+
+endef
+
+# One line a step with the last line of its log. A step without a result
+# counts as failed.
+define signoff_summary
+	@for step in $(SIGNOFF_STEPS); do \
+	    result=$$(cat $(SIGNOFF_STEPS_DIR)/$$step.result 2>/dev/null); \
+	    last=$$(grep -v '^[[:space:]]*$$' $(SIGNOFF_STEPS_DIR)/$$step.log 2>/dev/null | tail -n 1 | cut -c 1-200); \
+	    if [ "$$result" = pass ]; then word=pass; else word=FAIL; fi; \
+	    printf '%-5s %-19s %s\n' $$word $$step "$${result:-no result}: $${last:-no output}"; \
+	done > $(SIGNOFF_SUMMARY)
+	@failed=$$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)); \
+	    echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed; logs in $(SIGNOFF_STEPS_DIR)" >> $(SIGNOFF_SUMMARY); \
+	    cat $(SIGNOFF_SUMMARY); \
+	    [ $$failed -eq 0 ]
+endef
+
+.PHONY: signoff signoff-summary flat-timing
+signoff:
+	@rm -rf $(SIGNOFF_STEPS_DIR) $(SIGNOFF_SUMMARY)
+	@mkdir -p $(SIGNOFF_STEPS_DIR)
+	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step)))
+	$(signoff_summary)
+
+signoff-summary:
+	$(signoff_summary)
+
+flat-timing:
+	bash scripts/flat_timing.sh --out $(BUILD)/flat_timing
