@@ -118,10 +118,12 @@ exists and passes, and the status column says which rows are still open.
      - Sizing at 54% from synthesis ends at 61 to 69% after scan, repair and
        hold buffers.
      - medium
-     - 54% is the routed utilization, so the partition is sized for 1.35
-       times its synthesized cell area plus SRAMs.
-     - Utilization check on the routed partition
-     - open (partition not routed)
+     - 54% is the routed utilization. The first sizing allowed 1.35 times
+       the synthesized cell area and gave 48.5% (run 7); the routed cells
+       came to 1.07 times without hold buffers, so the core is now sized
+       for 1.08 times, 133.92 x 112.32 um.
+     - Utilization check on the routed partition (``make targets-subcore``)
+     - closed (55.5%, run 8)
    * - B5
      - A 12 um south strip has no room beyond the result chain.
      - medium

@@ -89,6 +89,26 @@ estimates.
      - 0
      - 46,622 cells, 48.5% with SRAMs
      - `Partition routed and signed off in part`_
+   * - 8
+     - eland_subcore, issue control copies, 133.92 um core
+     - routed, GDS, views, sign-off run
+     - -1.6 (SS, extracted)
+     - -1.6
+     - -15.7 (FF)
+     - 0
+     - 0
+     - 44,033 cells, 55.5% with SRAMs
+     - `Partition at 54% with control copies`_
+   * - 9
+     - eland_subcore, clock tree with 25 um buffer spacing
+     - routed (stopped there)
+     - +1.0 (SS, global route)
+     - 0
+     - -2.7 (FF, global route)
+     - 0
+     - 0
+     - 43,714 cells after the tree
+     - `Partition at 54% with control copies`_
 
 First synthesis and DOT_LENGTH
 ------------------------------
@@ -266,3 +286,97 @@ not been run again.
      - not applicable
 
 .. image:: subcore_ir.png
+
+Partition at 54% with control copies
+------------------------------------
+
+Run 8 rebuilt the partition from synthesis with three changes drawn from run
+7. Each dot-product unit now has its own copy of the format and sparse flops
+and each row of the A buffer its own select, since run 7 missed setup on the
+fanout of the single copies. The core is 133.92 um wide instead of 155.52,
+because the cells grew 7% from synthesis to routing without hold buffers and
+the HB delay cells need far fewer of those. The M5 straps are every 2.7 um
+over the logic and every 1.35 um over the SRAMs. Placed WNS went from -2.4 ps
+to +10.7 ps, and detailed routing took 26 minutes on eight threads (15.5 GB)
+with 0 markers.
+
+Hold repair at global route stopped after one buffer::
+
+    final |  0 |  1 |  0 | +0.1% | -11.932 | -178.501 | u_issue/g_unit_control[0].u_copy/q[0]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Every endpoint left was an issue flop behind an input pin. Their clock came
+through one level-2 buffer that drove 18 leaves over 60 um of the north-west
+quadrant, about 200 um of wire whose delay does not shrink at the fast corner
+as cell delay does. The issue flops were clocked near the mean at SS and 70
+ps after it at FF, so their input paths could not take the delay that hold
+at FF needed without failing setup at SS (-32 ps once forced). The ECO stage
+on the routed database found the same wall and then crashed in detailed
+routing (``checkConnectivity break, net issue_a_data[38]``, signal 11), so
+run 8 was finished from the routed database without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off (run 8)
+     - Run 7
+     - Run 8
+   * - Setup, SS
+     - -15.7 ps
+     - -1.6 ps (one input path)
+   * - Hold, FF
+     - -6.0 ps
+     - -15.7 ps (28 issue flops)
+   * - Slew over 0.32 ns
+     - 764 pins
+     - 749 pins, worst 1.49 ns
+   * - Drop VDD, VSS (limit 0.4%)
+     - 0.71%, 0.92%
+     - 0.26%, 0.52%
+   * - Utilization with SRAMs
+     - 48.5%
+     - 55.5%
+   * - Gate-level runs, mutants
+     - fail, 25 of 30
+     - pass, pass
+
+The slew misses all sit on eight tie nets: synthesis gave each dot-product
+unit one tie-low cell, which drives 236 zero inputs of the carry-save tree
+across the hierarchy boundary, and repair leaves tie nets alone. The VSS drop
+that remains is at the SRAM clock buffers, BUFx24 cells that legalization put
+in the row stubs against the accumulator SRAMs' pin edge (below, VDD above
+VSS, 0 to 3.64 mV).
+
+Run 9 took run 8's scan database through a new clock tree. Five trials of the
+tree builder's settings, each judged at global route, gave these skews over
+the 4,620 flops and these spans of the 774 port flops at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree settings
+     - Skew SS, FF
+     - Port flops at FF
+   * - run 8 (builder's defaults)
+     - 64 ps, 64 ps
+     - 70 ps after the mean
+   * - buffers every 40 um (with or without level balancing)
+     - 71 ps, 68 ps
+     - 159 to 223 ps, mean 180
+   * - buffers every 25 um, clusters within 30 um
+     - 43 ps, 43 ps
+     - 174 to 209 ps, mean 182
+   * - buffers every 20 um, clusters within 20 um
+     - 69 ps, 50 ps
+     - 169 to 212 ps, mean 182
+   * - 25 um, 30 um and clusters of 20 sinks
+     - 48 ps, 50 ps
+     - 174 to 217 ps, mean 183
+
+The third row went into the flow. Run 9 met hold at global route but for one
+endpoint (-2.7 ps at FF) with setup at +1.0 ps, and routed with 0 markers.
+It was not finished, because run 10 also gives every constant pin its own
+tie cell and moves the SRAM clock buffers, now BUFx12f, 3 um out from the
+halo.
+
+.. image:: subcore_ir_run8.png

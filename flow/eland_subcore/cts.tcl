@@ -106,10 +106,12 @@ while {1} {
     estimate_parasitics -placement
 }
 
-# Each SRAM clock pin gets a buffer of the tree's type, fed from the same
-# net as the nearest leaf buffer of the ungated tree, so that the pin sits
-# at the depth of the flops around it. A pin of 25 fF on a leaf net would
-# slow that leaf's flops instead.
+# Each SRAM clock pin gets a buffer of its own, fed from the same net as the
+# nearest leaf buffer of the ungated tree, so that the pin sits at the depth
+# of the flops around it. A pin of 25 fF on a leaf net would slow that
+# leaf's flops instead. A BUFx24 right at the SRAM's pin edge gave the
+# worst VSS drop of the partition (3.6 mV), so the buffer is a BUFx12f and
+# stands 3 um out from the macro's halo, among full rows.
 proc ungated_leaf_buffers {} {
     set leaves {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -146,10 +148,18 @@ proc pin_centre {iterm} {
 }
 
 set leaves [ungated_leaf_buffers]
-set master [[ord::get_db] findMaster $tree_buffer]
+set master [[ord::get_db] findMaster BUFx12f$vt_suffix]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set offset [expr {round(($macro_halo + 3.0) * $dbu)}]
 set index 0
 foreach iterm $sram_clock_pins {
     lassign [pin_centre $iterm] x y
+    set macro_box [[$iterm getInst] getBBox]
+    if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {[$macro_box xMin] - $offset}]
+    } else {
+        set x [expr {[$macro_box xMax] + $offset}]
+    }
     set nearest ""
     set best 1e18
     foreach leaf $leaves {

@@ -1,5 +1,5 @@
-# eland_subcore timing ECO on the routed database: hold, slew and setup from
-# extracted parasitics, then an incremental route of the touched nets
+# eland_subcore timing ECO on the routed database, from extracted parasitics:
+# setup by Vt swaps in place, hold by delay cells and a new detailed route
 source flow/common/platform.tcl
 source flow/eland_subcore/config.tcl
 source flow/eland_subcore/backend.tcl
@@ -18,27 +18,30 @@ foreach corner {slow fast} {
 }
 report_corner_timing $build_dir/eco_before_timing.rpt {slow fast}
 
-# nothing to mend: the routed database goes on as it is
-if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
-    puts "eco: no setup or hold violation, database unchanged"
+# Setup is mended by Vt swaps alone, which keep every footprint and pin,
+# so the routing stays as it is. The margin covers the port budgets, whose
+# mean clock arrival moves by about 12 ps between a two-corner session and
+# the sign-off's one corner at a time. Slacks are in ps, the unit of the SDC.
+if {[sta::worst_slack -max] < 10} {
+    repair_timing -setup -setup_margin 10 -sequence vt_swap -max_utilization 85
+}
+
+# Hold needs delay cells, and with them legalization and a new route.
+if {[sta::worst_slack -min] >= 0} {
+    report_corner_timing $build_dir/eco_after_timing.rpt {slow fast}
+    puts "eco: no hold violation, routing unchanged"
     write_db $build_dir/eco.odb
     exit
 }
 
 # Cells that keep their master stay where they are, so only new and
-# resized cells move in legalization and the routing around them survives.
+# resized cells move in legalization.
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [llength [$net getITerms]]
+    dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
-repair_design -max_utilization 85
-repair_timing -setup -setup_margin 5 -max_utilization 85
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 8 -setup_margin 0 -max_utilization 85 -verbose
@@ -48,7 +51,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict get $before $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -59,32 +62,20 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Every net on a new, resized or moved cell, and every net whose pins
-# changed, loses its wires, so the router takes it again from fresh guides.
-set touched [dict create]
+# Every net loses its wires and the router takes them all again from the
+# updated guides. Rerouting only the touched nets crashed the router on an
+# input pin's net (checkConnectivity break), and a full pass takes about
+# half an hour on this block.
+set rerouted 0
 foreach net [$block getNets] {
-    set name [$net getName]
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
-        dict set touched $name $net
-    }
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr rerouted
     }
 }
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1

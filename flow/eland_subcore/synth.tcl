@@ -57,7 +57,10 @@ abc -script flow/common/abc_delay.script -D $clock_period -constr $out_dir/abc.c
 splitnets
 opt_clean -purge
 set vt [asap7_cell_suffix [lindex $::asap7_synth_vts 0]]
-hilomap -singleton -hicell TIEHIx1$vt H -locell TIELOx1$vt L
+# One tie cell for each constant pin. With one for the whole module, a tie
+# cell in each dot-product unit drove 236 carry-save inputs with a 1.5 ns
+# slew, which repair leaves alone.
+hilomap -hicell TIEHIx1$vt H -locell TIELOx1$vt L
 insbuf -buf BUFx2$vt A Y
 
 tee -o $out_dir/synth_check.txt check
