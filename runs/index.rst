@@ -109,6 +109,16 @@ estimates.
      - 0
      - 43,714 cells after the tree
      - `Partition at 54% with control copies`_
+   * - 10
+     - eland_subcore, a tie cell per constant pin, new tree
+     - routed, ECO, GDS, views, sign-off run
+     - +18.7 (SS, extracted)
+     - 0
+     - -0.7 (FF)
+     - 0
+     - 0
+     - 44,300 cells, 55.4% with SRAMs
+     - `Partition with its own tie cells`_
 
 First synthesis and DOT_LENGTH
 ------------------------------
@@ -380,3 +390,54 @@ tie cell and moves the SRAM clock buffers, now BUFx12f, 3 um out from the
 halo.
 
 .. image:: subcore_ir_run8.png
+
+Partition with its own tie cells
+--------------------------------
+
+Run 10 rebuilt the partition from synthesis with a tie cell for every
+constant pin (595 more cells), the clock tree of run 9, and the SRAM clock
+buffers as BUFx12f cells 3 um out from the halo. Placed WNS was +25.1 ps.
+Global route had no overflow, and repair there left setup at -6.3 ps and
+hold at +0.2 ps. Detailed routing ended with 0 markers. Extracted, setup was
++20.3 ps and hold -0.5 ps at FF on one endpoint, so the ECO stage put in 23
+HB cells and routed the block again from the updated guides (0 markers, 30
+minutes on eight threads). The new route moved that endpoint to -0.7 ps::
+
+    fail hold/func/FF: -0.000706 ns (at least 0), issue_b_format[1] to u_issue/g_unit_control[0].u_copy/q[2]$_DFF_P_/D; 1 of 9994 endpoints miss
+
+The path is the input pin to unit 0's copy of the issue controls, which the
+placer pulls towards unit 0, so its setup at SS leaves little room for delay
+cells. The sign-off run (with ``--record``) passed 24 checks, including
+electrical (no slew miss left), clocks, gate-level runs, mutants, DRC and LVS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - Run 8
+     - Run 10
+   * - Setup SS, hold FF
+     - -1.6 ps, -15.7 ps
+     - +18.7 ps, -0.7 ps
+   * - Slew over 0.32 ns
+     - 749 pins
+     - none
+   * - Drop VDD, VSS (limit 0.4%)
+     - 0.26%, 0.52%
+     - 0.26%, 0.61%
+   * - Power (workload)
+     - 51.5 mW
+     - 51.1 mW
+   * - Skew SS, FF (flow's report)
+     - 76 ps, 77 ps
+     - 59 ps, 51 ps
+
+The drop at the SRAM clock buffers is gone, and the worst VSS drop moved to
+the row just below the accumulator SRAMs (4.26 mV at ``delaybuf_10_clk``),
+where five BUFx24 clock buffers stand within 8 um of each other. The rails in
+that row reach the M5 straps over the block's halo with 12 via stacks in the
+block's 17 um width, against 24 in the same width beside it. Spreading those
+buffers, or connecting the SRAM grid's straps to the rails, is the next fix.
+The map below runs from 0 to 4.26 mV, VDD above VSS.
+
+.. image:: subcore_ir.png
