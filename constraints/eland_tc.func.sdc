@@ -7,8 +7,13 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Scan shift is timed in its own mode, so the enable is held at its functional value here.
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::eland_scan_en_free] || !$::eland_scan_en_free} {
+    # Scan shift is timed in its own mode, so the enable is held at its
+    # functional value here. The flow sets eland_scan_en_free after scan
+    # insertion to leave the enable free, so that repair also sees the
+    # shift paths.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # board side
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -9,9 +9,10 @@ run along the partitions: the issue trunk to the north and the result chain
 to the south. The partitions are hardened macros, and the top routes signals
 on M1 to M7 only. M8 and M9 carry power.
 
-This note derives the outline, describes the power grid and records the early
-IR analysis of that grid. The floorplan numbers come from the partition's
-abstract, so a new abstract moves the floorplan without edits.
+This note derives the outline, describes the power grid and its early IR
+analysis, and then follows the back end from placement to the routed layout
+and the views that the top hands on. The floorplan numbers come from the
+partition's abstract, so a new abstract moves the floorplan without edits.
 
 Floorplan
 ---------
@@ -21,7 +22,7 @@ Strips
 
 M7 is vertical in ASAP7, so no top signal can run east-west over a partition.
 Every east-west bus therefore runs on M4 and M6 in a strip beside the
-partitions, and each strip is sized so that its bits use at most 70% of the
+partitions, and each strip is sized so that its bits use at most 55% of the
 tracks that the power straps leave free.
 
 An M4 track is 0.048 um and an M6 track 0.064 um. The top's M6 straps are
@@ -34,20 +35,26 @@ and 13.40 free M6 tracks, 34.24 in all.
 
    * - Strip
      - Bits at the widest point
-     - Height at 70%
+     - Height at 55%
      - Height taken
    * - North
      - 578: issue trunk 499 shared and 4 load strobes, core-side register bus 75
-     - 24.12 um
-     - 24.30 um (90 rows)
+     - 30.70 um
+     - 30.78 um (114 rows)
    * - South
      - 343: result chain 257, status 4, scan 64 for the partitions and 16 for the top, scan enable and reset 2
-     - 14.31 um
-     - 14.58 um (54 rows)
+     - 18.22 um
+     - 18.36 um (68 rows)
 
 The register bus counts request, write, address (8), write data (32), read
-data (32) and acknowledge. The south strip is widest over ``u_subcore3``,
-where the result chain leaves westward and every scan chain still passes.
+data (32) and acknowledge. The south count takes the whole result chain and
+every scan chain at one cross-section, which bounds the widest point.
+
+The strips were first sized at 70%. The top's own logic stands in them as
+well, the result FIFO under ``u_subcore0`` above all, and once scan, the
+clock tree and hold repair had added their cells and pins, global routing
+overflowed on 17,700 edges at 70%, most of them in the south strip under
+``u_subcore0``.
 
 Outline
 ~~~~~~~
@@ -59,10 +66,13 @@ is 45.44 um wide. With a 2 um west margin, 2.5 um between pairs and 2.5 um
 before the first partition channel, the staging region is 193.76 um wide. The
 banks set its width, and the logic below them has about 190 x 60 um.
 
-The partitions are placed at a pitch of 135.024 um (a 5.024 um channel, on
-the 0.048 um M5 grid so that their edge pins land on tracks), and the east end
-is 15.03 um. The channels carry no bus, because the trunk and the result chain
-have their strips.
+The partition is 136.08 x 114.48 um. The partitions are placed at a pitch of
+141.120 um (a 5.040 um channel, on the 0.048 um M5 grid so that their edge
+pins land on tracks), and the east end is 15.018 um. The channels carry no
+bus, because the trunk and the result chain have their strips. Each
+partition keeps its issue pins on its north edge, facing the trunk, and its
+result, status, clock, reset and scan pins on its south edge, facing the
+result chain.
 
 .. list-table::
    :header-rows: 1
@@ -70,13 +80,13 @@ have their strips.
    * - Item
      - Value
    * - Die
-     - 748.872 x 150.880 um (aspect 4.96)
+     - 773.226 x 163.620 um (aspect 4.73)
    * - Core
-     - 1.08 um inside the die, 550 rows
+     - 1.08 um inside the die, 598 rows
    * - ``u_subcore0`` to ``u_subcore3``
-     - x = 198.768, 333.792, 468.816, 603.840 um, y = 14.580 um, R0
+     - x = 198.768, 339.888, 481.008, 622.128 um, y = 18.360 um, R0
    * - Banks 0 to 7
-     - pairs at x = 2.016, 49.920, 97.872, 145.824 um (west bank MY) with the east bank 28.704 um further, y = 65.760 um
+     - pairs at x = 2.016, 49.920, 97.872, 145.824 um (west bank MY) with the east bank 28.704 um further, y = 78.528 um
    * - Macro halo
      - 2 um, where rows are cut
 
@@ -102,11 +112,19 @@ Pins
      - south, at the centre
      - M5
    * - ``reg_*``, ``reg_clk``, ``reg_rst_n``
-     - east, upper half
+     - east
      - M4
    * - ``scan_*``
-     - east, lower half
-     - M4
+     - south, between the staging region and the centre
+     - M5
+
+The scan pins were on the east edge at first. Nearly all of the top's 9,000
+flops lie in the staging region and under the first partition, so a chain
+of the top's own then started and ended 300 um or more from its pins, and the
+scan outputs missed the half period that the functional mode gives them.
+Beside the staging region the first and last flop of every chain lie within
+a few microns of their pins, and the partition chains still have a full
+cycle on their long leg (Scan chains of the partitions).
 
 Power grid
 ----------
@@ -165,6 +183,10 @@ straps. M7 over a partition meets each of its M6 strap pins at every crossing.
 
 Early static IR
 ---------------
+
+The run below was made on the provisional 130 x 112 um abstract, before the
+partition's own views existed, and has not been repeated on the real
+outline.
 
 The budget is 3% of the supply on each rail at 1.25 times the peak workload's
 power, which is 2.4% at 1.0 times. The top takes 2.0% of that, from the bumps
@@ -274,10 +296,13 @@ platform's wire RC estimated from the placement and with ideal clocks.
 Synthesis keeps the RTL's signal names, so that many nets in the timing
 reports can be traced to the RTL.
 
+Every port that switches gets a BUFx4 before placement. The clocks and the
+scan enable are left out, and the scan stage buffers the enable itself.
+
 Scan chains of the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The scan pins sit on the east edge, and ``u_subcore0`` lies about 540 um to
+When the scan pins sat on the east edge, ``u_subcore0`` lay about 540 um to
 the west. Its scan outputs took about 450 ps of buffered wire to reach the
 pins, against the 470 ps that the functional mode's half-period budget leaves
 after the partition's own clock-to-output, and missed by up to 168 ps. The
@@ -366,19 +391,254 @@ Synthesis gives 30,102 cells (9,023 flops) and placement 34,044, taps aside.
 The changes added 745 cells to synthesis, 121 of them flops, and the 64 scan
 registers are most of those.
 
+Scan chains of the top
+----------------------
+
+After placement every flop of the top is swapped for the SDFH of the same
+drive and Vt, keeping its name, place and connections. SDFH has only QN, so
+each stage of a chain inverts. The 64 registers of the partition chains
+shift through their D pins and stay out of the top's chains. They are found
+by their D net, which comes from ``scan_in[0]`` to ``scan_in[31]`` or from a
+partition's ``scan_out`` pin.
+
+The other 8,959 flops form eight chains from ``scan_in[32]`` to
+``scan_out[32]`` and so on up to 39. The flops are sorted from west to east
+and cut into eight bands, and each band is walked in serpentine strips of
+2.16 um, west half northward and east half southward, with the flops behind
+one clock gate kept together. The scan ports are timed at half the core
+period in the functional mode, and the SI checks of SDFH stay timed there,
+so every chain begins and ends on the flop nearest to its pins. The long
+way out to the band is then a register path with the whole period.
+
+Synthesis renames the flops, so synchronizers are found by their structure:
+a first stage takes data from the other clock or from a reset pin, and all
+its output goes to one flop of its own clock. The second stage always
+follows the first in a chain, so no chain ends on a first stage. The rule
+also keeps three captures of handshake data next to their single load,
+which does no harm. The 62 flops on ``reg_clk`` go into the middle of the
+last chain, behind a DLLx1 lockup latch on the launching flop's clock at
+each change of clock, so that every scan port stays on ``clk``.
+
+The scan enable reaches the flops through 16 trunk and 256 leaf buffers
+placed at the centres of clusters found by recursive bisection, as in the
+partition. The chain list, ``scan_chains.tsv`` in the build folder, gives
+each chain by its port index with the flop order from ``scan_in`` and the
+parity at each SI. ``make check-scan-top`` traces the routed chains against
+the list, tests the synchronizer rule on made-up chains, and must reject
+the placed database, which has no chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Lockup latches
+     - Synchronizer pairs
+   * - 32 to 38
+     - 1,120 each (chain 39: 1,119)
+     - 2, both in chain 39
+     - 4, and 3 handshake captures
+
+Clock trees
+-----------
+
+The tree builder, left to itself, made a tree of 790 ps at SS with 441 ps
+of skew. It put the partitions and the banks on a macro tree that it
+balanced against the flops with long chains of delay buffers, and its
+register tree, centred on the staging region where nearly all flops are,
+reached the few ungated flops east of it 150 to 200 ps late. The flow
+therefore builds three parts and joins them by hand:
+
+- The main tree, for every flop west of ``u_subcore0`` and every clock gate,
+  is built by the tool from ``clk`` with BUFx24 only, as in the partition.
+  Two buffers stand ahead of it at the pin.
+- The ungated flops from ``u_subcore0`` eastward get a tree of their own,
+  built in the same run under a temporary clock on its root buffer. Its
+  root is then fed from the clock pin through delay buffers that bring its
+  mean arrival to the main tree's.
+- A spine of BUFx24 runs along the south strip from the clock pin, one
+  buffer every 100 um. Each partition's clock pin is fed from the nearest
+  spine buffer through delay buffers and a buffer beside the pin, so that
+  its arrival plus the insertion delay of its view (the mean of its
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, 237.6 ps at SS)
+  equals the top's mean.
+- Each bank is fed the same way from the nearest main-tree net that runs
+  well ahead of the flops, and is clocked 50 ps before them, because its
+  data pins need 50 ps of hold at every corner. Hung on a leaf's parent net
+  instead, a bank came 100 ps late behind the wire from that net's driver,
+  and its data pins took hold buffers that then broke setup. At the flops'
+  own arrival the banks took about 1,500 hold buffers.
+
+The delay buffers are set from the measured error at SS, four times over.
+``reg_clk`` has its own tree from its pin. A clock gate's own clock comes
+one subtree ahead of its flops, about 150 ps, while a port's budget counts
+from the flops' mean arrival, so the command queue's gates, whose enables
+come from ``cmd_valid``, missed setup by about 25 ps. A gate whose enable
+misses setup gets its clock later through delay buffers, as far as the
+paths from its flops allow.
+
+After the tree the constraints are read again with ``clock_tree_built``
+set, so that the port budgets count from the mean arrival. Setup is
+repaired, then hold with the HB delay cells freed and a 10 ps margin,
+because flat timing reads a partition's hold 4 to 6 ps worse than its view
+does, then slew and load, then hold once more.
+
+Routing and finishing
+---------------------
+
+Signals are routed on M2 to M7. M1 holds the cell pins and rails only, and
+M8 and M9 carry power. Global routing stops on any overflow and writes its
+congestion report. The strips carry every east-west bus, so M4 to M7 are
+derated by only 5% and M2 and M3 by 20%. Slew, setup (with a 10 ps margin) and
+hold are repaired again on the global-route parasitics before detailed
+routing. ASAP7 carries no antenna rules, so the antenna check reports
+nothing.
+
+Finishing places plain fill in every Vt, writes ``final.odb`` and
+``final.def`` before extraction, extracts with the kit's one rule set into
+``parasitics/eland_tc.spef``, and times both modes at SS and FF with the
+SPEF read for each corner. The GDS merges the cells' layouts and the
+partition's ``final.gds`` into the DEF. The klayout technology file is
+written with its LEF paths counted from the build folder, since the stream
+otherwise loses its vias with only a warning. The staging banks have no
+layout and stay empty.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in the build folder
+     - Written from
+   * - Abstract
+     - ``eland_tc.lef``
+     - ``write_abstract_lef`` on ``final.odb``
+   * - Timing, one session a corner
+     - ``eland_tc_ss.lib``, ``eland_tc_tt.lib``, ``eland_tc_ff.lib``
+     - ``write_timing_model``, the functional constraints without ``set_driving_cell``, the extracted SPEF
+   * - Netlist
+     - ``eland_tc.v``
+     - ``final.odb`` without fill and taps
+   * - Parasitics
+     - ``parasitics/eland_tc.spef``
+     - the finishing stage
+   * - Constraints
+     - ``eland_tc.sdc``
+     - the functional constraints as read on the layout, written by ``write_sdc``
+
+The targets are ``scan-top``, ``cts-top``, ``global-route-top``,
+``route-top``, ``finish-top``, ``gds-top``, ``views-top`` and
+``backend-top``, which builds the GDS and the views. The top reads the
+partition's views from its build folder by default, so ``make`` builds the
+partition first. ``make interim-views-top`` with ``SUBCORE_ABSTRACT``
+pointing at a folder of its own writes stand-ins from a partition database
+(``INTERIM_SOURCE``), with Liberty from its clock-tree database when
+``INTERIM_TIMING=1``.
+
+Back-end results
+~~~~~~~~~~~~~~~~
+
+The run below used the partition's views of its own routed run, read from
+its build folder, and the floorplan with strips at 55%. Slacks are in ps,
+at SS and FF, with the functional constraints and the scan enable free, on
+placement estimates up to the clock tree and on global-route parasitics
+after it. Cells are the top's own, taps and fill aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup SS (WNS, TNS)
+     - Hold SS
+     - Setup FF
+     - Hold FF (WNS, TNS)
+     - Run time, peak memory
+   * - Placement (ideal clocks, SS only)
+     - 35,788
+     - +42.6, 0
+     - +12.5
+     -
+     -
+     - 171 s, 1.0 GB
+   * - Scan
+     - 36,184
+     - +29.8, 0
+     - +5.9
+     - +213.8
+     - -8.6, -50.5
+     - 84 s, 1.5 GB
+   * - Clock trees and repair
+     - 40,201
+     - -4.4, -9.8
+     - +16.7
+     - +160.1
+     - -15.1, -42.7
+     - 407 s, 1.8 GB
+   * - Global route and repair
+     - 40,987
+     - -44.5, -326.4
+     - +1.1
+     - +156.7
+     - -46.7, -1,318.3
+     - 1,426 s, 3.3 GB
+
+Global routing ends with no overflow after 16 extra iterations of the
+router (6 minutes, with 4 minutes of pin access before it). Before repair it
+read -129.0 ps at SS and -31.2 ps of hold at FF. Repair brought setup to
+-0.3 ps, but the legalization and incremental routing after it gave back
+44 ps. The worst paths run from a select flop of the issue stage, which
+fans out to 64 loads, through two HB4 delay cells that hold repair put on
+the B operand's mux, into the issue register::
+
+    _50052_/CLK   599.4 (ungated register tree)
+    hold19371/Y   HB4xp67  105.4
+    hold19372/Y   HB4xp67  109.9
+    _56003_/CLK  1491.6 (behind the gate of u_issue.u_issue_b, 108 ps earlier)
+    slack         -44.5
+
+The capturing flop sits behind a clock gate whose subtree the tool clocks
+about 100 ps ahead of the ungated flops at SS, so the same skew that costs
+setup here asked for the hold cells at FF.
+
+The clock trees reach the top's flops at 530 ps on average at SS, with
+161 ps between the earliest and the latest flop, and the partitions' pins
+at 316 to 332 ps, so that their flops sit within 30 ps of the top's mean
+once their 240.5 ps of insertion delay is added. ``reg_clk`` reaches its 62
+flops within 21 ps.
+
+The first run of the clock stage measured the clock gates' enables before
+setup repair, read misses of 110 to 170 ps and delayed the command queue's
+gates by five to seven buffers. Their flops then came 150 ps late, hold
+repair filled the data paths into them, and setup at global route read
+-68.4 ps. Measured after setup repair, the gates move by two or three
+buffers and the clock stage ends at -4.4 ps.
+
 Open points
 -----------
 
-- The abstract is provisional (130 x 112 um, M6 strap pins every 5.4 um for
-  each rail). The partition's own grid pairs its straps 0.096 um apart, and
-  its present core is 197.64 x 112.32 um. With that outline the top grows to
-  about 1,030 um wide, and the bank-limited staging region no longer sets the
-  aspect.
-- Synthesis of the full RTL gives 30,102 standard cells (9,023 flops), twice
-  the 15,000 first estimated and just over the 30,000 planned in the limits,
-  which the size check allows to grow by half. Most of the flops are
-  data buffers: the result FIFO, the fill buffer, the command queue, the scale
-  buffer and the trunk. The staging region still has room for them.
-- Timing at placement is met with ideal clocks only. The clock tree, hold
-  repair and routing are still to come, and the partitions' real views will
-  replace the provisional abstract's pin timing.
+- Detailed routing, finishing, the GDS and the views have not been run on
+  the top. The flow stops at global route, 44.5 ps short of setup at SS and
+  46.7 ps short of hold at FF, against the 20 ps within which detailed
+  routing should start. The skew between the tool's gated subtrees and its
+  ungated register tree is the first thing to take out.
+- The top's chains hold 1,120 flops each. Eight scan ports are left for the
+  top's 8,959 flops, so a ceiling of 1,000 a chain would leave about 960
+  flops out of scan or need more ports.
+- The DLLx1 lockup latches are new cells at the top, and the sign-off
+  configuration must allow them.
+- The chain list numbers the top's chains by their port (32 to 39). The
+  partition's scan shift bench takes chains from 0 and one netlist, so a
+  shift test of the whole block needs a bench with the partition netlists
+  and all 40 chains.
+- The top's flops spread over 161 ps at SS, mostly between the tool's gated
+  subtrees (the fill unit's entries differ by up to 140 ps). Hold repair adds
+  about 4,000 cells for it.
+- The early IR run and the current map still use the provisional 130 x 112
+  um partition.
+- Synthesis of the full RTL gives 30,102 standard cells (9,023 flops), just
+  over the 30,000 planned in the limits, which the size check allows to grow
+  by half. Most of the flops are data buffers: the result FIFO, the fill
+  buffer, the command queue, the scale buffer and the trunk.

@@ -39,3 +39,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped and chains stitched by the flow after placement"
+
+# Where a top chain changes between reg_clk and clk flops, the scan stage puts
+# a lockup latch in the chain.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the reg_clk and clk parts of a scan chain, added by the flow's scan stage"

@@ -136,8 +136,11 @@ place_pins(fill, "N", bank_west, bank_east)
 place_pins(command_result, "S", bank_west, bank_east)
 centre = plan["width"] / 2
 place_pins(clock_reset, "S", centre - 1.0, centre + 1.0)
-place_pins(register, "E", plan["height"] * 0.5, plan["height"] - 2.0)
-place_pins(scan, "E", 2.0, plan["height"] * 0.5 - 2.0)
+place_pins(register, "E", 2.0, plan["height"] - 2.0)
+# Scan pins face the staging region, where nearly all of the top's flops
+# are. On the east edge a chain's first and last flops lay 300 um or more
+# from their pins, beyond the half period that the ports have.
+place_pins(scan, "S", bank_east + 2.0, centre - 4.0)
 
 # taps, with rows cut around every macro
 tap = "TAPCELL" + tcl("asap7_cell_suffix [lindex $::asap7_synth_vts 0]")

@@ -10,6 +10,11 @@ foreach pattern $::asap7_dont_use {
 }
 set_wire_rc -clock -layer M5
 
+# A buffer at every port that switches, as the electrical check wants. The
+# clocks and the scan enable, under case analysis here, are left out, and
+# the scan stage buffers the enable itself.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 global_placement -density 0.55 -timing_driven -pad_left 1 -pad_right 1
 
 # Global placement leaves a few cells up to about 60 um from a free site,

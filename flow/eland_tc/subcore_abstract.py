@@ -195,11 +195,15 @@ def write_liberty(path, corner):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--liberty-only", action="store_true",
+                        help="keep the LEF already in the folder, for one written from a partition database")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
-    write_lef(args.out / "eland_subcore.lef")
-    for corner in ("slow", "typical", "fast"):
-        write_liberty(args.out / f"eland_subcore_{corner}.lib", corner)
+    if not args.liberty_only:
+        write_lef(args.out / "eland_subcore.lef")
+    # file tags as the partition flow names its views
+    for tag in ("ss", "tt", "ff"):
+        write_liberty(args.out / f"eland_subcore_{tag}.lib", tag)
 
 
 if __name__ == "__main__":

@@ -31,7 +31,7 @@ foreach lib $cell_libs {
 foreach lib [asap7_macro_libraries $sram_macros] {
     read_liberty -lib $lib
 }
-read_liberty -lib $abstract/eland_subcore_slow.lib
+read_liberty -lib $abstract/eland_subcore_ss.lib
 
 # RTL
 read_slang --top eland_tc -D SYNTHESIS {*}$::env(TOP_RTL_FILES)

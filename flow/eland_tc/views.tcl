@@ -16,6 +16,13 @@ proc read_top_lefs {} {
     read_lef $::subcore_abstract/eland_subcore.lef
 }
 
+# The partition's views are tagged ss, tt and ff, as the library files are.
+set ::subcore_corner_tag [dict create slow ss typical tt fast ff]
+
+proc subcore_liberty {corner} {
+    return $::subcore_abstract/eland_subcore_[dict get $::subcore_corner_tag $corner].lib
+}
+
 # One corner a session, as signoff times it
 proc read_top_liberty {corner} {
     foreach lib [asap7_libraries $corner $::asap7_repair_vts] {
@@ -24,7 +31,22 @@ proc read_top_liberty {corner} {
     foreach lib [asap7_macro_libraries $::sram_macros] {
         read_liberty $lib
     }
-    read_liberty $::subcore_abstract/eland_subcore_${corner}.lib
+    read_liberty [subcore_liberty $corner]
+}
+
+# Several corners in one session, for repair after placement
+proc read_top_corners {corners} {
+    suppress_message STA 1212
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [asap7_libraries $corner $::asap7_repair_vts] {
+            read_liberty -corner $corner $lib
+        }
+        foreach lib [asap7_macro_libraries $::sram_macros] {
+            read_liberty -corner $corner $lib
+        }
+        read_liberty -corner $corner [subcore_liberty $corner]
+    }
 }
 
 proc set_top_rc {} {

@@ -1,0 +1,336 @@
+# eland_tc clock trees and post-tree timing repair
+source $::env(TOP_FLOW)/backend.tcl
+set build_dir $::top_build
+
+open_stage $build_dir/scan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tree_buffer BUFx24$::top_vt_suffix
+set tree_master [[ord::get_db] findMaster $tree_buffer]
+set clock_net [[$block findBTerm clk] getNet]
+
+# Clock pins kept out of the tree build. The builder would put the banks and
+# the partitions on a macro tree balanced apart from the flops. Its register
+# tree is centred on the staging region, where nearly all flops are, and the
+# few ungated flops east of that region came 50 to 200 ps late on it, so
+# they get a tree of their own, rooted at the clock pin.
+set east_edge [[[$block findInst u_subcore0] getBBox] xMin]
+set bank_clock_pins {}
+set partition_clock_pins {}
+set east_flop_pins {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram_256x128"} {
+        lappend bank_clock_pins $iterm
+    } elseif {$master eq "eland_subcore"} {
+        lappend partition_clock_pins $iterm
+    } elseif {[string match SDFH* $master] && [lindex [$inst getLocation] 0] > $east_edge} {
+        lappend east_flop_pins $iterm
+    } else {
+        continue
+    }
+    $iterm disconnect
+}
+puts "cts: [llength $bank_clock_pins] bank, [llength $partition_clock_pins] partition and\
+    [llength $east_flop_pins] east flop clock pins set aside"
+
+proc add_buffer {name x y input} {
+    set buffer [odb::dbInst_create [ord::get_db_block] $::tree_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {$input ne ""} {
+        [$buffer findITerm A] connect $input
+    }
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    return $buffer
+}
+
+# The east tree is built beside the main one under a clock of its own on
+# its root buffer, whose input stays open until both trees stand.
+set pin_box [[$block findBTerm clk] getBBox]
+set root_x [$pin_box xMin]
+set root_y [expr {[[$block getCoreArea] yMin] + 270}]
+set east_root [add_buffer clock_east_root $root_x $root_y ""]
+foreach iterm $east_flop_pins {
+    $iterm connect [[$east_root findITerm Y] getNet]
+}
+create_clock -name clk_east -period 1000 [get_pins clock_east_root/Y]
+
+# One buffer type at every level, as in the partition
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+delete_clock [get_clocks clk_east]
+
+# Two more buffers ahead of the main tree, about 50 ps, let the spine below
+# reach u_subcore3 at the east end its insertion delay ahead of the top's
+# flops.
+set tree_loads [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set input $clock_net
+foreach k {0 1} {
+    set input [[[add_buffer clock_root_delay_$k $root_x $root_y $input] findITerm Y] getNet]
+}
+foreach iterm $tree_loads {
+    $iterm connect $input
+}
+[$east_root findITerm A] connect $clock_net
+
+set ::clock_tree_built 1
+read_sdc constraints/eland_tc.func.sdc
+estimate_parasitics -placement
+
+proc pin_of {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc mean_arrival {iterms {corner slow}} {
+    set times [dict values [clock_arrivals [lmap iterm $iterms {pin_of $iterm}] clk $corner]]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+}
+
+proc location {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set east_names [lmap iterm $east_flop_pins {[$iterm getInst] getName}]
+set main_pins [lmap pin [flop_clock_pins] {expr {[get_name [get_cells -of_objects $pin]] in $east_names ? [continue] : $pin}}]
+set times [dict values [clock_arrivals $main_pins clk slow]]
+set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+puts [format "cts: main tree built, mean flop arrival %.1f ps at the slow corner" $target]
+
+# A partition's view gives the insertion delay from its pin to its flops,
+# so its pin must see the clock that much ahead of the top's flops.
+proc insertion_delay {} {
+    set view [open [subcore_liberty slow]]
+    set text [read $view]
+    close $view
+    set delays {}
+    foreach side {min max} {
+        set start [string first "timing_type : ${side}_clock_tree_path;" $text]
+        if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)"\)} $text -> value]} {
+            error "no ${side}_clock_tree_path in [subcore_liberty slow]"
+        }
+        lappend delays $value
+    }
+    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+}
+set insertion [insertion_delay]
+puts [format "cts: partition insertion delay %.1f ps at the slow corner" $insertion]
+
+# The partitions hang on a spine of tree buffers that runs west and east
+# from the clock pin along the south strip, one every 100 um, each through a
+# buffer beside its pin.
+set spine_xs [lmap iterm $partition_clock_pins {lindex [location $iterm] 0}]
+set spine {}
+foreach {direction limit} [list -1 [tcl::mathfunc::min {*}$spine_xs] 1 [tcl::mathfunc::max {*}$spine_xs]] {
+    set input $clock_net
+    set x $root_x
+    while {$direction * ($limit - $x) > -50 * $dbu} {
+        set buffer [add_buffer clock_spine_[llength $spine] $x [expr {$root_y + 2 * 270}] $input]
+        set input [[$buffer findITerm Y] getNet]
+        lappend spine $buffer
+        set x [expr {$x + $direction * 100 * $dbu}]
+    }
+}
+
+proc spine_tap {x} {
+    set best ""
+    set distance 1e18
+    foreach buffer $::spine {
+        set offset [expr {abs([lindex [$buffer getLocation] 0] - $x)}]
+        if {$offset < $distance} {
+            set distance $offset
+            set best $buffer
+        }
+    }
+    return [[$best findITerm Y] getNet]
+}
+
+# Feeds: the east tree's root from the clock pin, each partition pin from
+# the spine and each bank from the main tree. Delay buffers of the tree's type between a feed's tap and
+# its buffer bring the mean arrival of its sinks to the main tree's, their
+# count set from the measured error, four times over.
+set feeds [list [list $east_root $clock_net $east_flop_pins 0.0 0]]
+foreach iterm $partition_clock_pins {
+    lassign [location $iterm] x y
+    set tap [spine_tap $x]
+    set buffer [add_buffer clock_[[$iterm getInst] getName] $x $y $tap]
+    $iterm connect [[$buffer findITerm Y] getNet]
+    lappend feeds [list $buffer $tap [list $iterm] $insertion 0]
+}
+
+# Each bank clock pin is fed through a buffer beside it from the nearest
+# net of the main tree whose clock comes 40 ps or more ahead of the flops.
+# Hung on a leaf's parent net instead, a bank came 100 ps late behind the
+# wire from that net's driver. The banks are clocked 50 ps ahead of the
+# flops, since their data pins need 50 ps of hold at every corner, and at
+# the flops' own arrival they took about 1,500 hold buffers.
+set bank_lead 50.0
+proc ungated {inst} {
+    set net [[$inst findITerm A] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 1
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf|clock_root_delay)} [$inst getName]] || ![ungated $inst]} continue
+    set arrival [dict values [clock_arrivals [pin_of [$inst findITerm Y]] clk slow]]
+    if {[llength $arrival] && [lindex $arrival 0] * 1e12 <= $target - $bank_lead - 40} {
+        lappend taps $inst
+    }
+}
+foreach iterm $bank_clock_pins {
+    lassign [location $iterm] x y
+    set box [[$iterm getInst] getBBox]
+    set outward [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+    set x [expr {$x + $outward * 3 * $dbu}]
+    set nearest ""
+    set best 1e18
+    foreach inst $taps {
+        lassign [$inst getLocation] tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $inst
+        }
+    }
+    set tap [[$nearest findITerm Y] getNet]
+    set buffer [add_buffer bank_clock_[llength $feeds] $x $y $tap]
+    $iterm connect [[$buffer findITerm Y] getNet]
+    lappend feeds [list $buffer $tap [list $iterm] $bank_lead 0]
+}
+
+foreach round {1 2 3 4} {
+    estimate_parasitics -placement
+    set updated {}
+    foreach feed $feeds {
+        lassign $feed buffer tap sinks offset count
+        set error [expr {[mean_arrival $sinks] + $offset - $target}]
+        set wanted [expr {abs($error) < 12 ? $count : max(0, $count + round(-$error / 24.0))}]
+        if {$wanted != $count} {
+            set name [$buffer getName]
+            for {set k 0} {$k < $count} {incr k} {
+                set delay [$block findInst ${name}_delay_$k]
+                set net [[$delay findITerm Y] getNet]
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $net
+            }
+            set driver [$tap getFirstOutput]
+            lassign [expr {$driver eq "NULL" ? [list $root_x $root_y] : [[$driver getInst] getLocation]}] x y
+            set input $tap
+            for {set k 0} {$k < $wanted} {incr k} {
+                set input [[[add_buffer ${name}_delay_$k $x $y $input] findITerm Y] getNet]
+            }
+            [$buffer findITerm A] connect $input
+        }
+        lappend updated [list $buffer $tap $sinks $offset $wanted]
+    }
+    set feeds $updated
+}
+
+estimate_parasitics -placement
+foreach feed $feeds {
+    lassign $feed buffer tap sinks offset count
+    puts [format "cts: %s with %d delay buffers, sinks at %.1f ps and %.1f ps with insertion, main tree at %.1f ps" \
+        [$buffer getName] $count [mean_arrival $sinks] [expr {[mean_arrival $sinks] + $offset}] $target]
+}
+
+global_connect
+detailed_placement -max_displacement {200 100}
+
+# Port budgets follow the built tree, so the constraints are read again.
+read_sdc constraints/eland_tc.func.sdc
+estimate_parasitics -placement
+report_clock_arrivals $build_dir/cts_tree_clock.rpt {slow fast}
+report_corner_timing $build_dir/cts_tree_timing.rpt {slow fast}
+report_clock_skew -digits 1 > $build_dir/cts_skew.rpt
+
+# Setup with a margin, since the long strip nets read up to 70 ps worse on
+# global-route parasitics than on placement estimates, then hold with a
+# margin for flat timing, where a partition's hold reads 4 to 6 ps worse
+# than its view gives
+repair_timing -setup -setup_margin 20 -max_utilization 80 -verbose
+
+# Clock gates. A port's budget counts from the flops' mean clock arrival,
+# but a gate's own clock comes one subtree ahead of its flops, about 150 ps,
+# so the command queue's gates, whose enables come from cmd_valid, still
+# missed setup by 25 ps after repair. A gate whose enable misses gets its
+# clock later through delay buffers, as far as the paths that its flops
+# launch allow. Measured before setup repair, the misses read 110 to 170 ps
+# and the gates were delayed far more than needed.
+
+proc gated_flop_clock_pins {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend pins [pin_of $iterm]
+            } elseif {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $pins
+}
+
+set delayed 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set enable_slack [get_property [pin_of [$gate findITerm ENA]] slack_max]
+    if {$enable_slack >= 0} continue
+    set paths [find_timing_paths -from [gated_flop_clock_pins $gate] -path_delay max -group_path_count 1]
+    set launch_slack [get_property [lindex $paths 0] slack]
+    set count [expr {int(round(min(10 - $enable_slack, $launch_slack - 20) / 24.0))}]
+    if {$count < 1} continue
+    set clock_pin [$gate findITerm CLK]
+    set input [$clock_pin getNet]
+    lassign [$gate getLocation] x y
+    for {set k 0} {$k < $count} {incr k} {
+        set input [[[add_buffer clock_gate_delay_${delayed}_$k $x $y $input] findITerm Y] getNet]
+    }
+    $clock_pin connect $input
+    incr delayed
+    puts [format "cts: %s clock later by %d buffers, enable slack %.1f ps, launch slack %.1f ps" \
+        [$gate getName] $count $enable_slack $launch_slack]
+}
+global_connect
+detailed_placement -max_displacement {200 100}
+read_sdc constraints/eland_tc.func.sdc
+estimate_parasitics -placement
+
+# The HB delay cells are freed for hold repair alone, as in the partition.
+free_delay_cells
+repair_timing -hold -hold_margin 10 -max_utilization 80 -verbose
+
+# Delay cells are weak, so slew and load are repaired after them, and hold
+# once more for what that buffering undid.
+repair_design -max_utilization 80
+repair_timing -hold -hold_margin 10 -max_utilization 80
+bar_delay_cells
+
+global_connect
+detailed_placement -max_displacement {200 100}
+optimize_mirroring
+check_placement -verbose -report_file_name $build_dir/cts_check.rpt
+
+estimate_parasitics -placement
+report_corner_timing $build_dir/cts_timing.rpt {slow fast}
+report_clock_arrivals $build_dir/cts_clock.rpt {slow fast}
+report_area $build_dir/cts_area.rpt
+report_design_area
+write_db $build_dir/cts.odb

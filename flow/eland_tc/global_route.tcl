@@ -1,0 +1,36 @@
+# eland_tc global routing and repair on the routed estimates
+source $::env(TOP_FLOW)/backend.tcl
+set build_dir $::top_build
+
+set ::clock_tree_built 1
+open_stage $build_dir/cts.odb
+
+# Global route stops on any overflow, with the congestion report written.
+# The strips carry every east-west bus, so the upper layers keep more of
+# their tracks than the lower ones.
+set_global_routing_layer_adjustment M2-M3 0.2
+set_global_routing_layer_adjustment M4-$::top_max_routing_layer 0.05
+pin_access
+global_route -congestion_report_file $build_dir/global_route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corner_timing $build_dir/global_route_timing.rpt {slow fast}
+
+# Repair on the routed estimates: slew and load, setup with a margin for
+# what extraction adds, then hold with the delay cells freed again
+global_route -start_incremental
+repair_design -max_utilization 85
+repair_timing -setup -setup_margin 10 -max_utilization 85
+free_delay_cells
+repair_timing -hold -hold_margin 10 -max_utilization 85
+bar_delay_cells
+global_connect
+detailed_placement -max_displacement {200 100}
+global_route -end_incremental -congestion_report_file $build_dir/global_route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_corner_timing $build_dir/global_route_repair_timing.rpt {slow fast}
+report_clock_arrivals $build_dir/global_route_clock.rpt {slow fast}
+report_area $build_dir/global_route_area.rpt
+report_design_area
+write_db $build_dir/global_route.odb
