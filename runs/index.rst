@@ -119,6 +119,16 @@ estimates.
      - 0
      - 44,300 cells, 55.4% with SRAMs
      - `Partition with its own tie cells`_
+   * - 11
+     - eland_tc on the partition views of run 10
+     - global route (detailed routing below)
+     - -44.5 (SS, global route)
+     - -326.4
+     - -46.7 (FF, global route)
+     - 0
+     - not run
+     - 40,987 cells, 773.2 x 163.6 um die
+     - `Top through global route`_
 
 First synthesis and DOT_LENGTH
 ------------------------------
@@ -441,3 +451,57 @@ buffers, or connecting the SRAM grid's straps to the rails, is the next fix.
 The map below runs from 0 to 4.26 mV, VDD above VSS.
 
 .. image:: subcore_ir.png
+
+Top through global route
+------------------------
+
+Run 11 took the top from synthesis through scan, the clock trees and global
+routing on the views of the routed partition: run 8's through placement and
+run 10's from the clock trees on, both of the same outline and pins. The first floorplan sized the north and south
+strips at 70% of their free tracks and overflowed on 17,700 edges at global
+route. At 55% the die is 773.2 x 163.6 um and global routing ends with no
+overflow after 16 extra iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (run 11)
+     - Cells
+     - Setup SS (WNS, TNS)
+     - Hold FF (WNS, TNS)
+   * - Placement, ideal clocks
+     - 35,788
+     - +42.6, 0
+     - (SS +12.5)
+   * - Scan
+     - 36,184
+     - +29.8, 0
+     - -8.6, -50.5
+   * - Clock trees and repair
+     - 40,201
+     - -4.4, -9.8
+     - -15.1, -42.7
+   * - Global route and repair
+     - 40,987
+     - -44.5, -326.4
+     - -46.7, -1,318.3
+
+The tool alone built a tree of 790 ps insertion and 441 ps skew from the pin
+at the centre of the south edge. The flow now pads the east tree, the
+partitions' pins and the banks to the flops' mean arrival, which gives 530
+ps on average and 161 ps of skew at SS. The skew left is between the clock
+gates' subtrees and the ungated register tree, up to 140 ps in the fill
+unit, and it is what the global-route slack pays for: hold repair put delay
+cells on paths into flops behind gates that the tree clocks 100 ps early,
+and the same paths then missed setup::
+
+    _50052_/CLK   599.4 (ungated register tree)
+    hold19371/Y   HB4xp67  105.4
+    hold19372/Y   HB4xp67  109.9
+    _56003_/CLK  1491.6 (behind the gate of u_issue.u_issue_b, 108 ps earlier)
+    slack         -44.5
+
+The top's eight scan chains hold 1,119 to 1,120 flops, above the 1,000 of
+the plan, because 8,959 flops share the eight scan port pairs left for the
+top. The detailed route was started on this database, outside the 20 ps
+within which it should start, to complete the picture of both levels.
