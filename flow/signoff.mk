@@ -14,7 +14,7 @@ IR_MAP_SUPPLY ?= 0.7
 # The top's scan shift joins the list once a makefile defines it.
 SCAN_SHIFT_TOP := $(if $(shell grep -l '^scan-shift-top *:' $(MAKEFILE_LIST) 2>/dev/null),scan-shift-top)
 
-SIGNOFF_STEPS := backend-subcore backend-top signoff-subcore signoff-top \
+SIGNOFF_STEPS := backend-subcore backend-top power-sources signoff-subcore signoff-top \
 	scan-shift-subcore $(SCAN_SHIFT_TOP) xstate targets-subcore targets-top \
 	flat-timing ir-map-subcore ir-map-top
 
@@ -28,6 +28,8 @@ ir_map = python3 scripts/ir_map.py $(2) $(IR_MAP_SUPPLY) \
 # step commands
 step.backend-subcore = $(SIGNOFF_MAKE) gds-subcore views-subcore
 step.backend-top = $(SIGNOFF_MAKE) backend-top
+# The committed bump sources must be the ones that the top's grid gives.
+step.power-sources = diff <(tail -n +2 $(BUILD)/eland_tc/bumps/power_sources.toml) <(tail -n +3 signoff/eland_tc.power.toml)
 step.signoff-subcore = $(call signoff_level,eland_subcore)
 step.signoff-top = $(call signoff_level,eland_tc)
 step.scan-shift-subcore = $(SIGNOFF_MAKE) scan-shift-subcore

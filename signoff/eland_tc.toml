@@ -1,4 +1,4 @@
-include = "signoff/eland_tc.limits.toml"
+include = ["signoff/eland_tc.limits.toml", "signoff/eland_tc.power.toml"]
 design = "design.json"
 
 [files]
