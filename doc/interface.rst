@@ -444,7 +444,8 @@ not rely on a write during a core reset.
      - RW
      - ``[7:0]`` the semaphore's count
 
-Other addresses read as 0 and ignore writes.
+Other addresses read as 0 and ignore writes. Every writable field lies in
+``[7:0]``, so bits ``[31:8]`` of ``reg_wdata`` are never read.
 
 Semaphores
 ----------

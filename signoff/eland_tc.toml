@@ -46,3 +46,9 @@ reason = "scan flip-flops are swapped and chains stitched by the flow after plac
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between the reg_clk and clk parts of a scan chain, added by the flow's scan stage"
+
+# Every writable register field lies in bits 7 to 0 of the register port.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "bits 31 to 8 of reg_wdata are never read, because every writable register field lies in bits 7 to 0"

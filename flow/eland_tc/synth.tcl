@@ -38,7 +38,6 @@ read_slang --top eland_tc -D SYNTHESIS {*}$::env(TOP_RTL_FILES)
 hierarchy -check -top eland_tc
 
 synth -top eland_tc -flatten
-# Keep the RTL's signal names, which the timing reports then show
 opt_clean
 
 # mapping
@@ -57,9 +56,12 @@ opt_clean
 
 set vt [lindex $::asap7_synth_vts 0]
 set suffix [asap7_cell_suffix $vt]
-hilomap -singleton -hicell TIEHIx1$suffix H -locell TIELOx1$suffix L
+# One tie cell for each constant pin, since repair leaves tie nets alone.
+# Only internal buses are split, so the ports keep the RTL's bus names that
+# the gate-level bench binds to.
+hilomap -hicell TIEHIx1$suffix H -locell TIELOx1$suffix L
 setundef -zero
-splitnets -ports
+splitnets
 insbuf -buf BUFx2$suffix A Y
 opt_clean
 
