@@ -121,13 +121,13 @@ estimates.
      - `Partition with its own tie cells`_
    * - 11
      - eland_tc on the partition views of run 10
-     - global route (detailed routing below)
-     - -44.5 (SS, global route)
-     - -326.4
-     - -46.7 (FF, global route)
+     - routed, GDS, sign-off run without DRC
+     - -65.7 (SS, extracted)
+     - -385.8
+     - -36.3 (FF)
      - 0
-     - not run
-     - 40,987 cells, 773.2 x 163.6 um die
+     - 0
+     - 40,987 cells before fill, 773.2 x 163.6 um die
      - `Top through global route`_
 
 First synthesis and DOT_LENGTH
@@ -503,5 +503,51 @@ and the same paths then missed setup::
 
 The top's eight scan chains hold 1,119 to 1,120 flops, above the 1,000 of
 the plan, because 8,959 flops share the eight scan port pairs left for the
-top. The detailed route was started on this database, outside the 20 ps
-within which it should start, to complete the picture of both levels.
+top.
+
+The detailed route was started on this database, outside the 20 ps within
+which it should start, to complete the picture of both levels. It took 96
+minutes on eight threads with a peak of 29.7 GB, and its markers fell from
+21,376 after the first pass to 0. Filled and extracted, the flow's own
+figures were setup -65.7 ps at SS and hold -36.1 ps at FF, with 178 ps of
+skew over the top's flops at SS.
+
+The sign-off run left out DRC for time and ran without ``--record``. It
+passed lock, size, design, bench, coverage, mutants, equivalence, RTL,
+placement, LVS, grid, macros, parasitics, corners, constraints, exceptions
+and SDC. It failed these, now in ``signoff/pending``::
+
+    fail setup/func/SS: -0.065735 ns, _56666_/QN to u_subcore3/issue_column[4]; 21 of 21224 endpoints miss
+    fail hold/func/FF: -0.036288 ns, res_ready to _56808_/D; 82 of 21220 endpoints miss
+    fail hold/shift/SS: -0.185 ns, _47885_/QN to _56854_/D; 18 of 21214 endpoints miss
+    fail slew/func/SS: 97 pins over; worst place13157/A 0.4216 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.06521 ns (at most 0.05); 110 of 2295 port registers over
+    fail slew/func/TT: 224.43 ps (at most 60), _50044_/CLK; 64 of 9025 pins over
+    error synth/build: the synth netlist lacks the RTL's ports fill_data, fill_addr, ...
+    fail unread_input: 24 unread inputs not listed under [[allow]]: reg_wdata[10], ...
+    fail unlisted/func: 53 crossings with no [[crossing]] entry
+
+Synthesis had split the top's ports into single bits, so the gate-level
+runs, and with them power and IR, could not start; the top's IR with the
+partitions' own power is therefore still unmeasured. Synthesis now keeps
+bus ports, and the top has not been rebuilt since. The unread inputs are
+bits 31 to 8 of ``reg_wdata``, which no register uses; the interface now
+says so and the configuration allows them. The crossings need register
+names that survive the top's flat synthesis before they can be listed.
+
+Flat timing of the whole block (``scripts/flat_timing.sh`` on run 11's
+netlist and SPEF and run 10's) read much worse setup than the top's own
+sign-off::
+
+    flat func slow FAIL: setup -286.1 ps (TNS -18053.0 ps, 291 of 60677 endpoints), hold -27.6 ps
+    flat func fast FAIL: setup 58.6 ps, hold -29.1 ps (TNS -491.6 ps, 94 of 60677 endpoints)
+    flat shift slow FAIL: setup 4121.6 ps, hold -185.0 ps (TNS -1507.8 ps, 18 of 60677 endpoints)
+
+Its worst paths run from the trunk's last register into the issue flops of
+``u_subcore3`` (-286.1 ps into ``u_issue/b_data[236]``), where the top's own
+sign-off, through the partition's Liberty view, reads -65.7 ps. That gap
+is not yet explained. The plan's fallback for the trunk, a second repeater
+at mid-trunk in the fifth cycle of the bank-to-operand budget, is the RTL
+change that these paths call for.
+
+.. image:: top_route.png
