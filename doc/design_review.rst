@@ -99,14 +99,17 @@ exists and passes, and the status column says which rows are still open.
      - Each rail's M8 and M9 straps every 5 to 10 um, sources over the whole
        pad, 2.0% at the top and 0.4% in a partition at 1.0 times power.
      - Early static IR on the top grid; sign-off ``ir`` at both levels
-     - open (sign-off ir not run)
+     - open (partition 0.61% VSS against 0.4%, run 10; the top's ir could
+       not run on run 11)
    * - B2
      - A folded trunk needs twice the tracks over the western partitions.
      - high
      - The repeater sits at the west end and the trunk runs east unfolded. The
        north strip is 30 um, sized at 70% track use.
      - Placed and routed trunk timing at SS; the top's global-route overflow
-     - open (top not routed)
+     - open (no overflow once the strips were sized at 55%, run 11; the
+       trunk into ``u_subcore3`` misses setup by 286 ps in flat timing, so
+       the mid-trunk repeater is due)
    * - B3
      - Four accumulator SRAMs in one column (134.4 um) are taller than the
        partition.
@@ -129,7 +132,8 @@ exists and passes, and the status column says which rows are still open.
      - medium
      - The south strip is 18 um, sized at 70% track use.
      - The top's global-route overflow map
-     - open (top not routed)
+     - closed (no overflow with the strips at 55% of their free tracks,
+       run 11)
    * - R1
      - In a pass of six positions (six cycles), a value's partner in the same
        SRAM word is written in the cycle that the value is read again. The project's
@@ -157,7 +161,7 @@ exists and passes, and the status column says which rows are still open.
        the project's own static IR run, before the floorplan freeze and at
        sign-off.
      - Early static IR with the partition current map
-     - open (early run done, sign-off run not)
+     - open (early run done; the top's sign-off ir could not run on run 11)
    * - R4
      - It was not stated whether a fill's wait consumes the count, so a fill
        could overwrite operands that a GEMM reads, or the port could hang.
