@@ -417,8 +417,11 @@ minutes on eight threads). The new route moved that endpoint to -0.7 ps::
 
 The path is the input pin to unit 0's copy of the issue controls, which the
 placer pulls towards unit 0, so its setup at SS leaves little room for delay
-cells. The sign-off run (with ``--record``) passed 24 checks, including
-electrical (no slew miss left), clocks, gate-level runs, mutants, DRC and LVS.
+cells. The first sign-off run (with ``--record``) passed 24 checks, including
+electrical (no slew miss left), clocks, gate-level runs, mutants, DRC and LVS,
+and failed two on stale rows of the pending list. Run again after the list
+was brought up to date, it ends in ``SIGNOFF OPEN``: 25 checks pass, and IR
+and slack are open.
 
 .. list-table::
    :header-rows: 1
