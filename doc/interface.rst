@@ -148,13 +148,13 @@ Top-level ports
      - Scan shift enable. 0 in functional operation.
    * - ``scan_in``
      - in
-     - 40
+     - 42
      - Scan chain inputs. Chain ``8s+c`` is chain ``c`` of ``u_subcore<s>``
-       with one top register before and one after it, chains 32 to 39 are
+       with one top register before and one after it, chains 32 to 41 are
        the top's own.
    * - ``scan_out``
      - out
-     - 40
+     - 42
      - Scan chain outputs, numbered as ``scan_in``
 
 Fill port

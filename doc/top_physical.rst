@@ -401,9 +401,9 @@ shift through their D pins and stay out of the top's chains. They are found
 by their D net, which comes from ``scan_in[0]`` to ``scan_in[31]`` or from a
 partition's ``scan_out`` pin.
 
-The other 8,959 flops form eight chains from ``scan_in[32]`` to
-``scan_out[32]`` and so on up to 39. The flops are sorted from west to east
-and cut into eight bands, and each band is walked in serpentine strips of
+The other 8,959 flops form ten chains from ``scan_in[32]`` to
+``scan_out[32]`` and so on up to 41. The flops are sorted from west to east
+and cut into ten bands, and each band is walked in serpentine strips of
 2.16 um, west half northward and east half southward, with the flops behind
 one clock gate kept together. The scan ports are timed at half the core
 period in the functional mode, and the SI checks of SDFH stay timed there,
@@ -624,15 +624,12 @@ Open points
   46.7 ps short of hold at FF, against the 20 ps within which detailed
   routing should start. The skew between the tool's gated subtrees and its
   ungated register tree is the first thing to take out.
-- The top's chains hold 1,120 flops each. Eight scan ports are left for the
-  top's 8,959 flops, so a ceiling of 1,000 a chain would leave about 960
-  flops out of scan or need more ports.
 - The DLLx1 lockup latches are new cells at the top, and the sign-off
   configuration must allow them.
-- The chain list numbers the top's chains by their port (32 to 39). The
+- The chain list numbers the top's chains by their port (32 to 41). The
   partition's scan shift bench takes chains from 0 and one netlist, so a
   shift test of the whole block needs a bench with the partition netlists
-  and all 40 chains.
+  and all 42 chains.
 - The top's flops spread over 161 ps at SS, mostly between the tool's gated
   subtrees (the fill unit's entries differ by up to 140 ps). Hold repair adds
   about 4,000 cells for it.

@@ -89,8 +89,8 @@ module eland_tc_tb;
   logic [31:0] reg_wdata;
   logic [31:0] reg_rdata;
   logic scan_en;
-  logic [39:0] scan_in;
-  logic [39:0] scan_out;
+  logic [41:0] scan_in;
+  logic [41:0] scan_out;
 
   eland_tc dut (
     .clk(clk),

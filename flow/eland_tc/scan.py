@@ -9,13 +9,11 @@ from openroad import Design, Tech
 build_dir = os.environ["TOP_BUILD"]
 flow_dir = os.environ["TOP_FLOW"]
 chain_file = f"{build_dir}/scan_chains.tsv"
-chain_ports = list(range(32, 40))
+chain_ports = list(range(32, 42))
 strip_height = 2.16
 asynchronous_ports = {"rst_n", "reg_rst_n"}
 
-# The top has 8,959 flops of its own for eight chains, so a chain holds about
-# 1,120, above the ceiling of 1,000. The chains are built anyway and the chain
-# check reports the miss, since meeting it needs two more pairs of scan ports.
+# The top's 8,959 flops of its own fill ten chains of about 900.
 chain_limit = 1000
 
 tech = Tech()

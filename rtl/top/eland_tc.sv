@@ -37,11 +37,11 @@ module eland_tc #(
   output logic [31:0]  reg_rdata,
 
   input  logic         scan_en,
-  // chains 32 to 39 are stitched by the flow
+  // chains 32 to 41 are stitched by the flow
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [39:0]  scan_in,
+  input  logic [41:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [39:0]  scan_out
+  output logic [41:0]  scan_out
 );
 
   if (DOT_LENGTH != 4 && DOT_LENGTH != 8) begin : g_bad_dot_length
@@ -586,7 +586,7 @@ module eland_tc #(
     .scan_out       (subcore_scan_out[31:24])
   );
 
-  assign scan_out[39:32] = 8'd0;
+  assign scan_out[41:32] = 10'd0;
 
   // result collector and FIFO
   eland_result_unit #(

@@ -23,7 +23,7 @@ module xstate_tb;
   logic [7:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
   logic scan_en = 0;
-  logic [39:0] scan_in = '0;
+  logic [41:0] scan_in = '0;
   wire fill_ready;
   wire cmd_ready;
   wire res_valid;
@@ -32,7 +32,7 @@ module xstate_tb;
   wire res_last;
   wire reg_ack;
   wire [31:0] reg_rdata;
-  wire [39:0] scan_out;
+  wire [41:0] scan_out;
   integer errors = 0;
   integer cycle;
 
