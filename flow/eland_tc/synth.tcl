@@ -38,6 +38,9 @@ read_slang --top eland_tc -D SYNTHESIS {*}$::env(TOP_RTL_FILES)
 hierarchy -check -top eland_tc
 
 synth -top eland_tc -flatten
+# Registers are named after the wires they drive, because the crossing
+# entries and the reports name them. The Tcl alias renames does nothing here.
+yosys rename -wire
 opt_clean
 
 # mapping
