@@ -52,3 +52,37 @@ reason = "lockup latches between the reg_clk and clk parts of a scan chain, adde
 what = "unread_input"
 names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "bits 31 to 8 of reg_wdata are never read, because every writable register field lies in bits 7 to 0"
+
+# Register port crossings. The four-phase handshake crosses in two-flop
+# synchronizers, and the fields beside it are held while the other side
+# takes them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_port.core_ack"]
+reason = "request into the core domain and acknowledge back, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_write", "u_register_port.request_addr", "u_register_port.request_wdata"]
+to = ["u_register_port.access_write", "u_register_port.access_addr", "u_register_port.access_wdata"]
+reason = "held by the register side from the start of a request to the end of its handshake, and taken by the core in the first cycle of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.core_rdata"]
+to = ["u_register_port.reg_rdata"]
+reason = "held by the core until the request falls, and taken by the register side when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta"]
+modes = ["func"]
+reason = "core reset pin, asynchronous, into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.meta"]
+modes = ["func"]
+reason = "register-port reset pin, asynchronous, into its own two-flop synchronizer"
