@@ -59,9 +59,13 @@ foreach iterm $east_flop_pins {
 }
 create_clock -name clk_east -period 1000 [get_pins clock_east_root/Y]
 
-# One buffer type at every level, as in the partition
+# One buffer type at every level, and buffers every 25 um with clusters of
+# at most 30 um, as in the partition. With the builder's defaults run 11's
+# east tree had leaves of 8 flops spread along the strips, at 224 ps of
+# clock slew at TT against 60 ps.
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+    -distance_between_buffers 25 -sink_clustering_max_diameter 30
 delete_clock [get_clocks clk_east]
 
 # Two more buffers ahead of the main tree, about 50 ps, let the spine below
@@ -238,7 +242,34 @@ foreach round {1 2 3 4} {
     set feeds $updated
 }
 
+# Register clock. In shift the tester pulses reg_clk and clk together, and
+# run 11's functional paths from reg_clk flops into the east tree's clk
+# flops missed hold there by 185 ps, the gap between the two trees. Delay
+# buffers at the reg_clk pin bring its flops to the main tree's arrival.
 estimate_parasitics -placement
+set reg_clock_net [[$block findBTerm reg_clk] getNet]
+set reg_pin_box [[$block findBTerm reg_clk] getBBox]
+set reg_x [expr {[[$block getCoreArea] xMax] - 2 * $dbu}]
+set reg_y [$reg_pin_box yMin]
+set input $reg_clock_net
+set reg_delays 0
+foreach round {1 2} {
+    set reg_times [dict values [clock_arrivals [flop_clock_pins] reg_clk slow]]
+    set reg_mean [expr {[tcl::mathop::+ {*}$reg_times] / [llength $reg_times] * 1e12}]
+    set count [expr {$target - $reg_mean < 12 ? 0 : round(($target - $reg_mean) / 24.0)}]
+    puts [format "cts: reg_clk flops at %.1f ps with %d delay buffers, main tree at %.1f ps, %d more" \
+        $reg_mean $reg_delays $target $count]
+    set loads [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    for {set k 0} {$k < $count} {incr k} {
+        set input [[[add_buffer reg_clock_delay_$reg_delays $reg_x $reg_y $input] findITerm Y] getNet]
+        incr reg_delays
+    }
+    foreach iterm $loads {
+        $iterm connect $input
+    }
+    estimate_parasitics -placement
+}
+
 foreach feed $feeds {
     lassign $feed buffer tap sinks offset count
     puts [format "cts: %s with %d delay buffers, sinks at %.1f ps and %.1f ps with insertion, main tree at %.1f ps" \

@@ -17,9 +17,11 @@ estimate_parasitics -global_routing
 report_corner_timing $build_dir/global_route_timing.rpt {slow fast}
 
 # Repair on the routed estimates: slew and load, setup with a margin for
-# what extraction adds, then hold with the delay cells freed again
+# what extraction adds, then hold with the delay cells freed again. Run 11
+# met slew here and missed it on 97 pins after detailed routing (worst
+# 0.42 ns against 0.32), so slew is repaired to 20% under the limit.
 global_route -start_incremental
-repair_design -max_utilization 85
+repair_design -slew_margin 20 -max_utilization 85
 repair_timing -setup -setup_margin 10 -max_utilization 85
 free_delay_cells
 repair_timing -hold -hold_margin 10 -max_utilization 85
