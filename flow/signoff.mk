@@ -18,8 +18,12 @@ SIGNOFF_STEPS := backend-subcore backend-top power-sources signoff-subcore signo
 	scan-shift-subcore $(SCAN_SHIFT_TOP) xstate targets-subcore targets-top \
 	flat-timing ir-map-subcore ir-map-top
 
+# Cores for each signoff run, kept low so that a level's sign-off can run
+# beside the other level's build under make -j2.
+SIGNOFF_JOBS ?= 4
+
 # OPEN and PARTIAL exit 0 as well, so a level passes on a PASS verdict only.
-signoff_level = signoff run signoff/$(1).toml --record --out $(SIGNOFF_OUT)/$(1) \
+signoff_level = signoff run signoff/$(1).toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) \
 	&& grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/$(1)/report.json
 
 ir_map = python3 scripts/ir_map.py $(2) $(IR_MAP_SUPPLY) \
@@ -41,14 +45,28 @@ step.flat-timing = bash scripts/flat_timing.sh --out $(BUILD)/flat_timing
 step.ir-map-subcore = $(call ir_map,eland_subcore,runs/subcore_ir.png)
 step.ir-map-top = $(call ir_map,eland_tc,runs/top_ir.png)
 
-# Run one step into its log and keep pass or fail. The line itself always
-# succeeds, so a failed step never stops the ones after it.
-define signoff_step
-	@echo "signoff step $(1)"
-	@if ( $(step.$(1)) ) > $(SIGNOFF_STEPS_DIR)/$(1).log 2>&1; then echo pass; else echo "fail (exit $$?)"; fi \
-	    > $(SIGNOFF_STEPS_DIR)/$(1).result; cat $(SIGNOFF_STEPS_DIR)/$(1).result
+# What each step reads. The top's levels check reads the partition's report.
+step_after.backend-top = backend-subcore
+step_after.power-sources = backend-top
+step_after.signoff-subcore = backend-subcore
+step_after.signoff-top = backend-top signoff-subcore
+step_after.scan-shift-subcore = backend-subcore
+step_after.scan-shift-top = backend-top
+step_after.targets-subcore = backend-subcore
+step_after.targets-top = backend-top
+step_after.flat-timing = backend-top
+step_after.ir-map-subcore = signoff-subcore
+step_after.ir-map-top = signoff-top
 
-endef
+# Each step runs into its log and keeps pass or fail. The recipe itself
+# always succeeds, so a failed step never stops the ones after it.
+SIGNOFF_RESULTS := $(SIGNOFF_STEPS:%=$(SIGNOFF_STEPS_DIR)/%.result)
+.SECONDEXPANSION:
+$(SIGNOFF_RESULTS): $(SIGNOFF_STEPS_DIR)/%.result: $$(foreach step,$$(step_after.$$*),$(SIGNOFF_STEPS_DIR)/$$(step).result)
+	@echo "signoff step $* ($$(date +%H:%M))"
+	@if ( $(step.$*) ) > $(SIGNOFF_STEPS_DIR)/$*.log 2>&1; then echo pass; else echo "fail (exit $$?)"; fi > $@.new
+	@mv $@.new $@
+	@echo "signoff step $*: $$(cat $@) ($$(date +%H:%M))"
 
 # One line a step with the last line of its log. A step without a result
 # counts as failed.
@@ -65,12 +83,16 @@ define signoff_summary
 	    [ $$failed -eq 0 ]
 endef
 
-.PHONY: signoff signoff-summary flat-timing
+# Every step runs again on each make signoff. Under make -j2 the partition's
+# checks run beside the top's build.
+.PHONY: signoff signoff-steps signoff-summary flat-timing
 signoff:
 	@rm -rf $(SIGNOFF_STEPS_DIR) $(SIGNOFF_SUMMARY)
 	@mkdir -p $(SIGNOFF_STEPS_DIR)
-	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step)))
+	@$(MAKE) --no-print-directory signoff-steps
 	$(signoff_summary)
+
+signoff-steps: $(SIGNOFF_RESULTS)
 
 signoff-summary:
 	$(signoff_summary)
