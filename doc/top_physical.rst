@@ -427,6 +427,16 @@ parity at each SI. ``make check-scan-top`` traces the routed chains against
 the list, tests the synchronizer rule on made-up chains, and must reject
 the placed database, which has no chains.
 
+``make scan-shift-top`` shifts a random stream through every chain at the
+top's pins, with the partitions simulated from their own netlist, and checks
+that each ``scan_out`` returns it after the chain's length, inverted when the
+length is odd. A partition chain is two flops longer here than in the
+partition. Both clocks are pulsed on the same edge, as the shift constraints
+give them, because the last chain holds the flops on ``reg_clk``. It runs in
+Verilator, whose two-state model cannot show an unknown at a scan output, and
+``tests/scan_shift_rejects.sh`` shows it failing on a short chain length, a
+cut chain and a missing partition netlist.
+
 .. list-table::
    :header-rows: 1
 
@@ -434,9 +444,9 @@ the placed database, which has no chains.
      - Flops
      - Lockup latches
      - Synchronizer pairs
-   * - 32 to 38
-     - 1,120 each (chain 39: 1,119)
-     - 2, both in chain 39
+   * - 32 to 40
+     - 896 each (chain 41: 895)
+     - 2, both in chain 41
      - 4, and 3 handshake captures
 
 Clock trees

@@ -203,5 +203,14 @@ check-scan-top: $(TOP_BUILD)/final.odb
 	    echo "scan check passed a database without chains"; exit 1; \
 	else tail -1 $(TOP_BUILD)/scan_check_rejects.log; fi
 
+# Scan shift through every chain at the top's pins, with the partitions
+# simulated from their own netlist. Each partition chain is shifted together
+# with the register that the top adds on either side of it.
+.PHONY: scan-shift-top
+scan-shift-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/scan_chains.tsv $(SUBCORE)/eland_subcore.v $(SUBCORE)/scan_chains.tsv
+	python3 tests/scan/scan_shift.py $(TOP_BUILD)/final.odb $(TOP_BUILD)/scan_chains.tsv \
+	    --partition $(SUBCORE)/eland_subcore.v $(SUBCORE)/scan_chains.tsv \
+	    --simulator verilator --out $(BUILD)/scan_shift_top
+
 clean-top:
 	rm -rf $(TOP_BUILD)
