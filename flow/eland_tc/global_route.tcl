@@ -23,8 +23,12 @@ report_corner_timing $build_dir/global_route_timing.rpt {slow fast}
 global_route -start_incremental
 repair_design -slew_margin 20 -max_utilization 85
 repair_timing -setup -setup_margin 10 -max_utilization 85
+# Hold repair keeps 20 ps of setup. Delay cells for the bank data pins land
+# up to 50 um away once legalized in the crowded pin channels, and a trial
+# without that margin went from +7 ps of setup here to -137 ps after the
+# incremental route.
 free_delay_cells
-repair_timing -hold -hold_margin 10 -max_utilization 85
+repair_timing -hold -hold_margin 10 -setup_margin 20 -max_utilization 85
 bar_delay_cells
 global_connect
 detailed_placement -max_displacement {200 100}
