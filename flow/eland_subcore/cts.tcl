@@ -183,11 +183,6 @@ foreach iterm $sram_clock_pins {
     incr index
 }
 
-# Tree buffers keep 2 um clear on each side. Run 10's worst VSS drop was
-# under five BUFx24s that legalization had packed within 8 um in the row
-# below the accumulator SRAMs, where the rails have the fewest vias up.
-set tree_buffers [get_cells {clkbuf_* delaybuf_* sram_clock_buffer_*}]
-set_placement_padding -instances $tree_buffers -left 37 -right 37
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -24,8 +24,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM grid: M5 straps across each macro's M4 supply rails. The IR solver
 # feeds an SRAM's whole current into its supply pins near one point, so the
 # straps over the macros are twice as dense as over the logic.
+#
+# The core straps stop at this grid's halo. With the full placement halo
+# above and below the accumulator SRAMs, the rail on the halo's edge, which
+# the first row of cells outside it uses, had no via up for 22 um, and the
+# partition's worst drop sat in its middle (VSS 4.57 mV, run 12, against
+# 1.55 mV anywhere else). Half the halo there lets the straps reach it.
 define_pdn_grid -name sram -macro -cells $macros -voltage_domains CORE \
-    -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+    -halo [list $macro_halo [expr {$macro_halo / 2}] $macro_halo [expr {$macro_halo / 2}]] -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
