@@ -95,8 +95,19 @@ module eland_accumulator (
   );
 
   // loop spacing rules, kept by the top
+`ifndef SYNTHESIS
+  // Flops start at random in gate-level runs, so the checks wait for the
+  // first reset.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (value_valid == stage_valid[1])
         else $error("accumulator: product and update pipeline out of step");
       assert (!(request_valid && read_enable))
@@ -113,5 +124,6 @@ module eland_accumulator (
       end
     end
   end
+`endif
 
 endmodule

@@ -132,13 +132,25 @@ module eland_spill_sequencer (
   assign acc_write_address = stage2_row[6:0];
   assign acc_write_data = row_data;
 
+`ifndef SYNTHESIS
+  // Flops start at random in gate-level runs, so the checks wait for the
+  // first reset.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(spill_write && issue_reload))
         else $error("spill SRAM: drain write and reload read in one cycle");
       assert (!(start_drain && start_reload))
         else $error("DRAIN and RELOAD in one cycle");
     end
   end
+`endif
 
 endmodule
