@@ -99,17 +99,20 @@ exists and passes, and the status column says which rows are still open.
      - Each rail's M8 and M9 straps every 5 to 10 um, sources over the whole
        pad, 2.0% at the top and 0.4% in a partition at 1.0 times power.
      - Early static IR on the top grid; sign-off ``ir`` at both levels
-     - open (partition 0.61% VSS against 0.4%, run 10; the top's ir could
-       not run on run 11)
+     - closed (partition VDD 0.22%, VSS 0.19% against 0.4%, run 14; top
+       from the bumps VDD 1.17%, VSS 1.73% against 2.0%, run 13; 2.40% at
+       1.25 times power for both levels together, an estimate on the
+       SRAMs' typical-only views)
    * - B2
      - A folded trunk needs twice the tracks over the western partitions.
      - high
      - The repeater sits at the west end and the trunk runs east unfolded. The
        north strip is 30 um, sized at 70% track use.
      - Placed and routed trunk timing at SS; the top's global-route overflow
-     - open (no overflow once the strips were sized at 55%, run 11; the
-       trunk into ``u_subcore3`` misses setup by 286 ps in flat timing, so
-       the mid-trunk repeater is due)
+     - closed (no overflow with the strips at 55%, runs 11 and 13; the
+       trunk meets setup at SS in the top's sign-off and in flat timing once
+       the partition's views carry an input slew limit, run 13, so the
+       mid-trunk repeater is not needed)
    * - B3
      - Four accumulator SRAMs in one column (134.4 um) are taller than the
        partition.
@@ -161,7 +164,8 @@ exists and passes, and the status column says which rows are still open.
        the project's own static IR run, before the floorplan freeze and at
        sign-off.
      - Early static IR with the partition current map
-     - open (early run done; the top's sign-off ir could not run on run 11)
+     - open (early run done; run 13's sign-off ir loads each partition
+       with its own run's power, 51.1 mW, and reads VSS 1.73% at 1.0 x)
    * - R4
      - It was not stated whether a fill's wait consumes the count, so a fill
        could overwrite operands that a GEMM reads, or the port could hang.

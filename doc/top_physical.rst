@@ -629,20 +629,21 @@ buffers and the clock stage ends at -4.4 ps.
 Open points
 -----------
 
-- Detailed routing, finishing, the GDS and the views have not been run on
-  the top. The flow stops at global route, 44.5 ps short of setup at SS and
-  46.7 ps short of hold at FF, against the 20 ps within which detailed
-  routing should start. The skew between the tool's gated subtrees and its
-  ungated register tree is the first thing to take out.
-- The DLLx1 lockup latches are new cells at the top, and the sign-off
-  configuration must allow them.
-- The chain list numbers the top's chains by their port (32 to 41). The
-  partition's scan shift bench takes chains from 0 and one netlist, so a
-  shift test of the whole block needs a bench with the partition netlists
-  and all 42 chains.
-- The top's flops spread over 161 ps at SS, mostly between the tool's gated
-  subtrees (the fill unit's entries differ by up to 140 ps). Hold repair adds
-  about 4,000 cells for it.
+- The top is routed, finished and through a whole sign-off run (run 13).
+  It misses setup by 153.4 ps at SS on the fill unit's write data into the
+  banks.
+  The write-slot select fans out to every bank's write-data mux through
+  three levels of buffers, and hold repair adds delay cells for the banks'
+  50 ps of hold on the same paths. A register stage beside each bank pair is
+  the RTL change these paths call for.
+- Bank 0's address pins miss hold by 34.3 ps at FF. The bank clock feeds end
+  in buffers driving long wires, which set the bank 50 ps ahead at SS but
+  69 ps behind the launching flops at FF.
+- The top's flops spread over 172 ps at SS after routing (105 ps after the
+  tree), and port registers stand up to 55.5 ps from the mean against 50.
+- The shift hold from ``core_rdata`` (``clk``) into ``reg_rdata``
+  (``reg_clk``) misses by up to 56 ps at FF, since the two trees meet only in
+  their means.
 - The early IR run and the current map still use the provisional 130 x 112
   um partition.
 - Synthesis of the full RTL gives 30,102 standard cells (9,023 flops), just

@@ -129,6 +129,36 @@ estimates.
      - 0
      - 40,987 cells before fill, 773.2 x 163.6 um die
      - `Top through global route`_
+   * - 12
+     - eland_subcore, clock tree buffers padded, from a clean checkout
+     - routed, ECO, GDS, views, sign-off run
+     - +13.5 (SS, extracted)
+     - 0
+     - -5.0 (FF)
+     - 0
+     - 0
+     - 44,273 cells, 55.4% with SRAMs
+     - `Partition grid at the SRAM halo`_
+   * - 13
+     - eland_tc on run 12's views, from a clean checkout
+     - routed, GDS, views, whole sign-off run
+     - -153.4 (SS, extracted)
+     - -4,381.7
+     - -34.3 (FF)
+     - 0
+     - 0
+     - 43,004 cells before fill, 773.2 x 163.6 um die
+     - `Top rebuilt from a clean checkout`_
+   * - 14
+     - eland_subcore, core straps to the SRAM halo's edge
+     - routed, ECO, GDS, views, sign-off run (PASS)
+     - +20.2 (SS, extracted)
+     - 0
+     - +0.07 (FF)
+     - 0
+     - 0
+     - 44,302 cells, 55.4% with SRAMs
+     - `Partition grid at the SRAM halo`_
 
 First synthesis and DOT_LENGTH
 ------------------------------
@@ -554,3 +584,233 @@ at mid-trunk in the fifth cycle of the bank-to-operand budget, is the RTL
 change that these paths call for.
 
 .. image:: top_route.png
+
+Partition views and the trunk's slew
+------------------------------------
+
+Flat timing of run 11 read setup -286.1 ps into ``u_subcore3``'s issue
+flops, where the top's own sign-off read -65.7 ps through the partition's
+Liberty view. The worst flat path showed why::
+
+    place12491/Y (BUFx16f)            103.4 fF   slew   23.8   755.9
+    u_subcore3/hold4351/A                        slew 1160.9  1142.8
+    u_subcore3/hold4351/Y (HB4xp67)                     448.2  1591.0
+    u_subcore3/u_issue/b_data[236]/D                            1737.2   slack -286.1
+
+One BUFx16f drove the whole unbuffered trunk net to all four partitions
+(99 fF), and the slew at ``u_subcore3``'s pin was 1.16 ns. The partition's
+view held its setup and hold figures as single values, taken by
+``write_timing_model`` at 0 ps of input slew, because the views' constraints
+leave out ``set_driving_cell``, and its input pins had no ``max_transition``.
+So the top's repair never saw the slew and its sign-off priced the pin as if
+the edge were ideal, while inside the partition the input's hold cell took
+448 ps at that slew.
+
+The views are now written at 100 ps of input slew on every signal input,
+and every such pin carries ``max_transition : 100``. The top's placement
+repair then buffers the trunk (6,229 buffers in 1,471 nets, against 4,457
+in 1,430 nets in run 11), and the slew at the pins shows in its sign-off.
+
+Partition grid at the SRAM halo
+-------------------------------
+
+Run 12 is the partition built from an empty folder by ``make -j2 signoff``
+at commit de4f307. Its one change from run 10 was the third attempt at the
+VSS drop: 2 um of placement padding on every clock tree buffer, since run
+10's worst drop sat under five BUFx24s packed within 8 um. It made things
+worse::
+
+    run 10   drop/VSS 0.61%  4.26 mV at delaybuf_10_clk (67.338, 21.6)
+    run 12   drop/VSS 0.65%  4.57 mV at delaybuf_10_clk (67.068, 21.6)
+             slew/func/TT 73.05 ps (at most 60), u_readout/result_data[221]/CLK; 8 of 4620 pins
+             hold/func/FF -4.97 ps, rst to u_issue/a_load/D; 2 endpoints
+
+The buffers had moved apart and the drop had not, so the cause was the
+place and not the load. The map puts it on one line along the lower edge of
+the accumulator SRAM block, and the VDD map shows a fainter one along the
+upper edge. Every point of run 12's VSS map off that line is under
+1.55 mV (0.22%). The vias on the VSS rails between x = 50 and 86 um show
+why::
+
+    y = 21.06   vias at x = 52.7 55.4 58.1 60.8 63.5 66.2 68.9 71.6 74.3 77.0 ...
+    y = 21.60   vias at x = 52.7 55.4 77.5 79.7 ...
+    (SRAM block from x = 59.62 to 76.40, from y = 23.76; halo 2.16 um)
+
+The core grid's M5 straps stop at the SRAM grid's halo, and y = 21.6 um is
+exactly the halo's lower edge. That rail feeds the first row of cells below
+the halo, and it ran 22 um without a via up to M5. The VDD rail on the
+upper edge (y = 93.15 um) had the same gap. The SRAM grid's halo is now half
+the placement halo above and below the macros, so the core straps reach
+both rails. On run 12's floorplan the y = 21.6 rail gets a via every 2.7 um
+(40 vias between x = 50 and 86 um, against 16), and so does the rail at
+y = 93.15. The padding is taken out.
+
+Run 14 is the partition as the flow now builds it, from synthesis in a
+build folder of its own (``make gds-subcore views-subcore`` at d43cce2,
+eight threads). Placement and the tree are run 10's to the picosecond,
+since neither the padding nor the grid's halo moves a cell there. Its whole
+sign-off run passes::
+
+    ir      drop/VDD 0.22%, drop/VSS 0.19% (1.53 mV and 1.35 mV; at most 0.4%)
+    slack   setup +20.2 ps at SS, hold +0.07 ps at FF
+    clocks  pass, skew 60 ps, port registers within 26 ps of the mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10
+     - Run 12 (padding)
+     - Run 14 (halo)
+   * - VSS drop
+     - 0.61%
+     - 0.65%
+     - 0.19%
+   * - VDD drop
+     - 0.26%
+     - 0.24%
+     - 0.22%
+   * - Setup at SS
+     - +18.7 ps
+     - +13.5 ps
+     - +20.2 ps
+   * - Hold at FF
+     - -0.7 ps
+     - -5.0 ps
+     - +0.07 ps
+   * - Clock-pin slew at TT
+     - pass
+     - 73 ps on 8 pins
+     - pass
+
+.. image:: subcore_ir.png
+
+The partition's drop at the workload's power (run 14), VDD above and VSS
+below.
+
+Top rebuilt from a clean checkout
+---------------------------------
+
+Runs 12 and 13 are one ``make -j2 signoff`` in a fresh checkout with an
+empty build folder: the partition's stages at commit 5bf176a, and then, with
+no partition input changed, the top's stages and every sign-off step at
+de4f307. Besides the partition's new views (see `Partition views and the
+trunk's slew`_), the top had these changes from run 11:
+
+- two more pairs of scan ports, so its 8,959 flops form ten chains of 896
+  (895 in chain 41), against eight of 1,120
+- registers named after the wires they drive (``yosys rename -wire`` before
+  mapping), so the crossings can be listed
+- tree buffers every 25 um and clusters of at most 30 um, as in the
+  partition, which took the flops' skew after the tree at SS from 161 ps to
+  105 ps in a trial
+- delay buffers at the ``reg_clk`` pin that bring its flops to the core
+  tree's arrival (541 ps against the flops' mean of 513 ps after routing)
+- slew repaired 20% under the limit at global route, and hold repair there
+  keeping 20 ps of setup
+
+Global route had no overflow. Detailed routing took 80 minutes on ten
+threads (peak 31.1 GB) and ended with 0 markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 11
+     - Run 13
+   * - Setup at SS, top's sign-off
+     - -65.7 ps, trunk into ``u_subcore3``
+     - -153.4 ps, fill unit into banks 1 and 3
+   * - Setup at SS, flat
+     - -286.1 ps, trunk into ``u_subcore3``
+     - -153.4 ps, the same path as the top's
+   * - Hold at FF
+     - -36.3 ps, ``res_ready`` and fill inputs
+     - -34.3 ps, bank 0's address pins
+   * - Hold in shift at SS
+     - -185 ps, ``reg_clk`` into the east tree
+     - -37.3 ps, ``core_rdata`` into ``reg_rdata``
+   * - Slew misses at SS
+     - 97 pins, worst 0.42 ns
+     - 27 pins, worst 0.44 ns (0.24 ns against 0.1 at a partition pin)
+   * - Port registers off the mean at SS
+     - 65 ps (110 of 2,295)
+     - 55.5 ps (114 of 2,301)
+   * - Clock-pin slew at TT
+     - 224 ps on 64 pins
+     - 106.8 ps on 75 pins
+   * - Crossings without an entry
+     - 53
+     - 0
+   * - Top chains over 1,000 flops
+     - 8
+     - 0
+   * - Gate-level runs, power, IR
+     - could not start
+     - power and IR measured; gate-level runs failed (below)
+
+Flat timing now agrees with the top's own sign-off to 0.1 ps, so the
+partition's views no longer hide the trunk. The trunk meets timing with its
+single repeater, and the plan's mid-trunk repeater is not needed.
+
+The setup misses are all on one structure. ``u_fill_unit.write_slot``
+selects which bank pair takes a fill beat, and drives the select of the
+bank write-data muxes through three levels of buffers (72 loads on the
+last). Hold repair had put two delay cells on the same path, the second of
+them driving 18.8 fF of wire to the bank pin::
+
+    u_fill_unit.write_slot[0]/CLK                     550.0
+    place20187/Y    BUFx10    72 loads                949.5
+    hold24169/Y     HB4xp67                          1117.8
+    _35976_/Y       OA21x2    25.1 fF, slew 170 ps   1198.4
+    hold24170/Y     HB4xp67   18.8 fF, slew 439 ps   1555.3
+    g_bank[1].u_bank.u_ram/wd_in[102]                1569.4   slack -153.4
+
+The banks need 50 ps of hold on their data pins, which is why hold repair
+had put delay cells on these paths. Registering the write data once more
+beside each bank pair, an RTL change, is the fix that these paths call for.
+The hold misses at FF are bank 0's address pins from ``u_engine.bank_addr``.
+The bank's clock was set 50 ps ahead of the flops at SS, but its feed ends
+in two buffers driving 40 fF and 25 fF of wire, which does not speed up at
+FF as the cells do, so there the bank is clocked 69 ps after the launching
+flop and the 50 ps of hold is not met::
+
+    u_engine.bank_addr[6]/CLK          317.1
+    g_bank[0].u_bank.u_ram/addr_in[6]  394.9
+    g_bank[0].u_bank.u_ram/clk         386.3   hold 50.0   slack -34.3
+
+In shift the tester pulses both clocks together, and the read data crosses
+from ``core_rdata`` on ``clk`` into ``reg_rdata`` on ``reg_clk``. The
+``reg_clk`` tree now arrives with the core tree's mean, but ``core_rdata``
+sits early in the core tree, so these paths still miss hold by up to
+56 ps at FF.
+
+Power and IR were measured at the top for the first time. The workload's
+power is 51.1 mW per partition (each partition counts with its own run's
+figure) plus the top's own share. The drop from the bumps at 1.0 times
+that power is VDD 1.17% and VSS 1.73% of 0.7 V (12.1 mV at the bank clock
+buffers along the north edge), within the top's 2.0% share. At 1.25 times
+it would be 1.46% and 2.16%.
+
+The gate-level runs failed every test at 1 ns on the accumulator's pipeline
+check::
+
+    [1000] %Error: eland_accumulator.sv:101: Assertion failed in
+      eland_tc_tb.dut.u_u_subcore0.g_unit[1].u_accumulator
+
+The runs start every flop at random, and the check looked only at ``rst``,
+which is random too until the first reset reaches the partition. The
+accumulator's and the spill sequencer's checks now wait for a reset to have
+been seen. With that RTL, the gate-level check alone on run 13's netlists
+passes all 22 items.
+
+The scan shift passed through all 42 chains at the top's pins (579 to 896
+stages), the four-state simulation passed, and the targets script passed
+on the placed top (SLVT 0.0% of 37,526 cells, channels 5.04 um; the routed
+top has 1.3% SLVT by its area report).
+
+.. image:: top_route.png
+
+The routed top (run 13), drawn by ``flow/eland_subcore/image.py`` from its
+DEF: staging banks at the west end, the four partitions, and the trunk and
+result wiring in the north and south strips.
