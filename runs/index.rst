@@ -792,6 +792,29 @@ that power is VDD 1.17% and VSS 1.73% of 0.7 V (12.1 mV at the bank clock
 buffers along the north edge), within the top's 2.0% share. At 1.25 times
 it would be 1.46% and 2.16%.
 
+.. image:: top_ir.png
+
+The top's drop from the bumps at the workload's power (run 13), VDD above
+and VSS below. The partitions are drawn blank, since their own drop is
+judged in their own run. The worst points are the bank clock buffers in the
+pin channels between the staging banks, at the north edge.
+
+The top's DRC failed on one rule that stock blocks never break::
+
+    fail rule/M4.W.3: 2042 of 'M4 vertical width may not be an even integer
+      multiple of its minimum width' at (693.76, 83.06) in eland_tc ...
+
+Every marker sits inside a partition, on an M4 pad of 0.072 x 0.096 um
+that the partition's SRAM grid puts under each M4 to M5 via on an SRAM's
+supply pin (for example (693.476, 82.632), which lies on an M4 supply pin
+of u_subcore3's accumulator SRAM 1, 6.912 um above its edge). In the
+partition's own
+DRC the SRAM's LEF pin is drawn and the pad merges into it. The top's DRC
+draws nothing for an SRAM inside a hardened partition, neither layout nor
+pins, so the pads stand alone. This is a limit of the sign-off command at
+a hierarchy with black-box SRAMs, listed as such in ``signoff/pending``;
+the partition's own DRC covers these shapes.
+
 The gate-level runs failed every test at 1 ns on the accumulator's pipeline
 check::
 

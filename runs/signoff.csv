@@ -4,15 +4,34 @@ eland_subcore,bench_dot_length,4
 eland_subcore,bench_drain_cycles,277
 eland_subcore,bench_gemm_fp8_cycles,17373
 eland_subcore,bench_reload_cycles,267
-eland_subcore,cell_area_um2,5805.96
+eland_subcore,cell_area_um2,5806.25
 eland_subcore,core_area_um2,15041.9
 eland_subcore,die_area_um2,15578.4
 eland_subcore,excepted_endpoints,0
 eland_subcore,exceptions,2
-eland_subcore,hold_slack_ns,-0.000706
+eland_subcore,hold_slack_ns,6.6e-05
 eland_subcore,period_ns,1
-eland_subcore,power_mw,51.0831
-eland_subcore,setup_slack_ns,0.018677
+eland_subcore,power_mw,51.0822
+eland_subcore,setup_slack_ns,0.020196
 eland_subcore,synth_cells,42840
 eland_subcore,timed_endpoints,20511
-eland_subcore,wire_length_um,210251
+eland_subcore,wire_length_um,210268
+eland_tc,bench_cycles,1765
+eland_tc,bench_dot_length,4
+eland_tc,bench_drain_cycles,277
+eland_tc,bench_gemm_fp8_cycles,17373
+eland_tc,bench_reload_cycles,267
+eland_tc,cell_area_um2,6980.85
+eland_tc,core_area_um2,124496
+eland_tc,die_area_um2,126515
+eland_tc,excepted_endpoints,114
+eland_tc,exceptions,11
+eland_tc,gemm_fp8_cycles_at_length_8,8686.5
+eland_tc,hold_slack_ns,-0.056268
+eland_tc,max_delays_ns,18
+eland_tc,period_ns,1
+eland_tc,power_mw,284.62
+eland_tc,setup_slack_ns,-0.153374
+eland_tc,synth_cells,30101
+eland_tc,timed_endpoints,43126
+eland_tc,wire_length_um,1.00724e+06
