@@ -813,7 +813,8 @@ DRC the SRAM's LEF pin is drawn and the pad merges into it. The top's DRC
 draws nothing for an SRAM inside a hardened partition, neither layout nor
 pins, so the pads stand alone. This is a limit of the sign-off command at
 a hierarchy with black-box SRAMs, listed as such in ``signoff/pending``;
-the partition's own DRC covers these shapes.
+the partition's own DRC covers these shapes. It samples 36 of run 14's 168
+windows, and a second draw (``--only drc --seed 7``) passed as well.
 
 The gate-level runs failed every test at 1 ns on the accumulator's pipeline
 check::
