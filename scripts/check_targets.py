@@ -44,8 +44,8 @@ if share > SLVT_LIMIT:
 if level == "partition":
     used = sum(area(inst.getBBox()) for inst in cells) + sum(area(inst.getBBox()) for inst in macros)
     utilization = used / area(block.getCoreArea())
-    print(f"utilization {100 * utilization:.1f}% with SRAMs, target {100 * UTILIZATION_TARGET:.0f}%")
-    if abs(utilization - UTILIZATION_TARGET) > 0.02:
+    print(f"utilization {100 * utilization:.2f}% with SRAMs, target {100 * UTILIZATION_TARGET:.0f}% to the nearest point")
+    if round(100 * utilization) != round(100 * UTILIZATION_TARGET):
         failures.append("partition_utilization")
 
 # channels between neighbouring partitions, west to east

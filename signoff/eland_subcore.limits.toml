@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned ceiling: twice the partition's own estimate of 24,000 cells
+# the partition's own estimate of 24,000 cells, doubled
 cells = 48000
 
 [timing]
@@ -31,3 +31,10 @@ top_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeram_256x128 = 6.0
+
+# outline at RTL freeze: 54% utilization with SRAMs, from 5,806 um2 of cells
+# and 2,528 um2 of SRAM, is a 15,430 um2 core and about 15,980 um2 of die,
+# with 1.4% left for the cell area to move
+[[goal]]
+figure = "die_area_um2"
+max = 16200

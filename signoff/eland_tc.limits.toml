@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned ceiling: twice the top's own estimate of 15,000 cells, partitions aside
+# the top's own estimate of 15,000 cells, doubled, partitions aside
 cells = 30000
 
 [timing]
@@ -93,3 +93,9 @@ max = 300
 [[goal]]
 figure = "bench_reload_cycles"
 max = 300
+
+# outline at RTL freeze: four partitions at 54% utilization, 5 um channels,
+# the staging region and the strips, about 787 x 164 um (128,800 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 130000

@@ -2,14 +2,13 @@
 
 source [file join [file dirname [info script]] design.tcl]
 
-# Core in um, sized for 54% utilization once routed. The cells grew by 7%
-# from synthesis to the routed partition, hold buffers aside, so with 1.08 x
-# 5,126 um2 of synthesized cells, 2,528 um2 of SRAM and taps the core is
-# about 15,040 um2. The height holds the 84 um spill SRAM with 14 um of rows
-# above and below it, and the width follows from the area. Sizes are
-# multiples of 0.108 in x (site and M1/M3 track) and 0.54 in y (a pair of
-# rows).
-set core_width 133.92
+# Core in um, sized for 54% routed utilization with SRAMs. Run 14's routed
+# partition holds 8,333 um2 of cells, taps and SRAMs (55.4% of a 133.92 um
+# wide core), so the core takes 15,430 um2. The height holds the 84 um spill
+# SRAM with 14 um of rows above and below it, and the width follows from the
+# area. Sizes are multiples of 0.108 in x (site and M1/M3 track) and 0.54 in
+# y (a pair of rows).
+set core_width 137.376
 set core_height 112.32
 set core_margin 1.08
 set target_utilization 0.54

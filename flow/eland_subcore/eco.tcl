@@ -26,8 +26,11 @@ if {[sta::worst_slack -max] < 10} {
     repair_timing -setup -setup_margin 10 -sequence vt_swap -max_utilization 85
 }
 
-# Hold needs delay cells, and with them legalization and a new route.
-if {[sta::worst_slack -min] >= 0} {
+# Hold needs delay cells, and with them legalization and a new route. The
+# new route took about 8 ps of hold back in run 14, and flat timing reads a
+# partition's hold 4 to 6 ps worse than alone, so the repair aims 15 ps
+# above zero and is skipped only from 10 ps up.
+if {[sta::worst_slack -min] >= 10} {
     report_corner_timing $build_dir/eco_after_timing.rpt {slow fast}
     puts "eco: no hold violation, routing unchanged"
     write_db $build_dir/eco.odb
@@ -44,7 +47,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 8 -setup_margin 0 -max_utilization 85 -verbose
+repair_timing -hold -hold_margin 15 -setup_margin 0 -max_utilization 85 -verbose
 set_dont_use $delay_cells
 
 set locked {}
