@@ -21,18 +21,16 @@ report_corner_timing $build_dir/eco_before_timing.rpt {slow fast}
 # Setup is mended by Vt swaps alone, which keep every footprint and pin,
 # so the routing stays as it is. The margin covers the port budgets, whose
 # mean clock arrival moves by about 12 ps between a two-corner session and
-# the sign-off's one corner at a time. Slacks are in ps, the unit of the SDC.
-if {[sta::worst_slack -max] < 10} {
-    repair_timing -setup -setup_margin 10 -sequence vt_swap -max_utilization 85
-}
-
-# Hold needs delay cells, and with them legalization and a new route. The
-# new route took about 8 ps of hold back in run 14, and flat timing reads a
-# partition's hold 4 to 6 ps worse than alone, so the repair aims 15 ps
-# above zero and is skipped only from 10 ps up.
-if {[sta::worst_slack -min] >= 10} {
+# the sign-off's one corner at a time. Hold needs delay cells, and with them
+# legalization and a new route. The new route took about 8 ps of hold back
+# in run 14, and flat timing reads a partition's hold 4 to 6 ps worse than
+# alone, so the repair aims 15 ps above zero and is skipped only from 10 ps
+# up. Slacks are in ps, the unit of the SDC.
+set setup_short [expr {[sta::worst_slack -max] < 10}]
+set hold_short [expr {[sta::worst_slack -min] < 10}]
+if {!$setup_short && !$hold_short} {
     report_corner_timing $build_dir/eco_after_timing.rpt {slow fast}
-    puts "eco: no hold violation, routing unchanged"
+    puts "eco: setup and hold met, routing unchanged"
     write_db $build_dir/eco.odb
     exit
 }
@@ -44,7 +42,20 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# A Vt swap outside an incremental global route crashed in the router's
+# database callback (signal 11 in addDirtyNet, run 15).
 global_route -start_incremental
+if {$setup_short} {
+    repair_timing -setup -setup_margin 10 -sequence vt_swap -max_utilization 85
+}
+if {!$hold_short} {
+    global_route -end_incremental
+    report_corner_timing $build_dir/eco_after_timing.rpt {slow fast}
+    puts "eco: hold met, Vt swaps only, routing unchanged"
+    write_db $build_dir/eco.odb
+    exit
+}
+
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 15 -setup_margin 0 -max_utilization 85 -verbose
