@@ -134,16 +134,9 @@ module eland_fill_unit (
     end
   end
 
-  // The SRAM takes the write data from the buffer entry itself, in the cycle
-  // after the engine takes the beat. The entry cannot be refilled before that
-  // edge because fill_ready counts it until then.
-  logic [1:0] write_slot;
-
-  always_ff @(posedge clk) begin
-    write_slot <= read_pointer;
-  end
-
-  assign write_data = entry[write_slot][255:0];
+  // The bank's input register takes the write data from the head entry in
+  // the cycle the engine takes the beat.
+  assign write_data = entry[read_pointer][255:0];
 
   // signal once the beat is in the banks
   logic       signal_pending;

@@ -1,5 +1,6 @@
-// Staging engine: runs one GEMM or STORE at a time and registers every bank
-// request and issue field for stage S1. A GEMM walks chunk kc, row pair rp and
+// Staging engine: runs one GEMM or STORE at a time, forms every bank request
+// for the banks' own input registers and registers each issue field for
+// stage S1. A GEMM walks chunk kc, row pair rp and
 // column pair cp and reads one B slot per issue. Two fetchers run ahead of it,
 // one loading the next A row pair onto the A lane and one filling the next
 // scale block into the scale buffer, both only in banks the B read leaves free.
@@ -40,9 +41,9 @@ module eland_staging_engine #(
   input  logic [7:0]   fill_write_row,
   output logic         fill_write_take,
 
-  output logic [7:0]   bank_ce,
-  output logic [7:0]   bank_we,
-  output logic [63:0]  bank_addr,
+  output logic [7:0]   bank_ce_next,
+  output logic [7:0]   bank_we_next,
+  output logic [63:0]  bank_addr_next,
 
   output logic [2:0]   s1_op,
   output logic [3:0]   s1_target,
@@ -479,37 +480,22 @@ module eland_staging_engine #(
   assign fill_write_take = fill_write_valid && (fill_banks & (b_banks | a_possible | scale_possible)) == 8'd0;
   assign fill_write = fill_write_take ? fill_banks : 8'd0;
 
-  // bank requests
-  logic [7:0] address_next [8];
-
-  // the four claims on a bank are disjoint, so the address is an AND-OR
+  // Bank requests, registered in each bank's wrapper. The four claims on a
+  // bank are disjoint, so the address is an AND-OR.
   for (genvar k = 0; k < 8; k++) begin : g_bank_request
     logic [7:0] b_address;
     logic [7:0] a_address;
 
     assign b_address = (b_pointer[2:0] == 3'(k)) ? b_pointer[10:3] : b_second_row;
     assign a_address = a_pick_first[k] ? a_word0[10:3] : a_word1[10:3];
-    assign address_next[k] = ({8{b_banks[k]}} & b_address)
-                           | ({8{a_banks[k]}} & a_address)
-                           | ({8{scale_banks[k]}} & scale_word[10:3])
-                           | ({8{fill_write[k]}} & fill_write_row);
+    assign bank_addr_next[8*k +: 8] = ({8{b_banks[k]}} & b_address)
+                                    | ({8{a_banks[k]}} & a_address)
+                                    | ({8{scale_banks[k]}} & scale_word[10:3])
+                                    | ({8{fill_write[k]}} & fill_write_row);
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      bank_ce <= 8'd0;
-      bank_we <= 8'd0;
-    end else begin
-      bank_ce <= b_read | a_banks | scale_banks | fill_write;
-      bank_we <= fill_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      bank_addr[8*k +: 8] <= address_next[k];
-    end
-  end
+  assign bank_ce_next = b_read | a_banks | scale_banks | fill_write;
+  assign bank_we_next = fill_write;
 
   // S1 issue fields
   always_ff @(posedge clk) begin

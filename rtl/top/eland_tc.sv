@@ -303,9 +303,9 @@ module eland_tc #(
   );
 
   // staging engine
-  logic [7:0]  bank_ce;
-  logic [7:0]  bank_we;
-  logic [63:0] bank_addr;
+  logic [7:0]  bank_ce_next;
+  logic [7:0]  bank_we_next;
+  logic [63:0] bank_addr_next;
   logic [2:0]  s1_op;
   logic [3:0]  s1_target;
   logic [2:0]  s1_row;
@@ -357,9 +357,9 @@ module eland_tc #(
     .fill_write_pair      (fill_write_pair),
     .fill_write_row       (fill_write_row),
     .fill_write_take      (fill_write_take),
-    .bank_ce              (bank_ce),
-    .bank_we              (bank_we),
-    .bank_addr            (bank_addr),
+    .bank_ce_next         (bank_ce_next),
+    .bank_we_next         (bank_we_next),
+    .bank_addr_next       (bank_addr_next),
     .s1_op                (s1_op),
     .s1_target            (s1_target),
     .s1_row               (s1_row),
@@ -390,13 +390,14 @@ module eland_tc #(
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
     stage_bank u_bank (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .ce      (bank_ce[k]),
-      .we      (bank_we[k]),
-      .addr    (bank_addr[8*k +: 8]),
-      .wdata   (fill_write_data[128*(k%2) +: 128]),
-      .rdata   (bank_rdata[128*k +: 128])
+      .clk        (clk),
+      .reset      (core_reset),
+      .scan_en    (scan_en),
+      .ce_next    (bank_ce_next[k]),
+      .we_next    (bank_we_next[k]),
+      .addr_next  (bank_addr_next[8*k +: 8]),
+      .wdata_next (fill_write_data[128*(k%2) +: 128]),
+      .rdata      (bank_rdata[128*k +: 128])
     );
   end
 

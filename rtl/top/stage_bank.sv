@@ -1,14 +1,50 @@
-// Staging bank: one fakeram_256x128 macro, disabled during scan shift
+// Staging bank: one fakeram_256x128 macro behind its own input register
 module stage_bank (
   input  logic         clk,
+  input  logic         reset,
   input  logic         scan_en,
-  input  logic         ce,
-  input  logic         we,
-  input  logic [7:0]   addr,
-  input  logic [127:0] wdata,
+  input  logic         ce_next,
+  input  logic         we_next,
+  input  logic [7:0]   addr_next,
+  input  logic [127:0] wdata_next,
   output logic [127:0] rdata
 );
 
+  // The request is registered here, beside the macro and on its clock
+  // branch, so the wires across the staging region end at flops and the
+  // macro's pins see only a short path. The write data loads only with a
+  // write.
+  logic         ce;
+  logic         we;
+  logic [7:0]   addr;
+  logic [127:0] wdata;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ce <= 1'b0;
+      we <= 1'b0;
+    end else begin
+      ce <= ce_next;
+      we <= we_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr <= addr_next;
+  end
+
+  eland_hold_register #(
+    .WIDTH (128)
+  ) u_wdata (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (we_next),
+    .d       (wdata_next),
+    .q       (wdata)
+  );
+
+  // disabled during scan shift
   fakeram_256x128 u_ram (
     .clk     (clk),
     .ce_in   (ce & ~scan_en),
