@@ -50,11 +50,21 @@ set result_outputs [get_ports {res_valid res_data* res_tag* res_last}]
 set_output_delay {*}$core -max 450 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
 
-# scan ports, idle in this mode but kept timed at half the core period
+# scan ports
 set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Nothing is shifted in this mode, so no transfer crosses a scan port and
+# setup is not timed on one. The case analysis on scan_en turns off the SI
+# input of every scan flop and the scan side of the clock gates. It does
+# not turn off the partition chain registers, which take scan_in[31:0] on
+# D and drive scan_out[31:0], nor the last flop of each top chain, whose
+# output drives its scan_out. Where the flow leaves scan_en free, the paths
+# from scan_in[41:32] into each chain's first flop are timed as well. Hold
+# stays timed here, and the shift mode times these ports at half its period.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # register port
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]

@@ -1,4 +1,4 @@
-# Holds a placed eland_subcore to its floorplan and scan targets (openroad -python)
+# Holds a placed eland_subcore to its floorplan and scan targets, and eland_tc to its pin edges (openroad -python)
 import fnmatch
 import re
 import sys
@@ -12,17 +12,6 @@ if len(sys.argv) != 2:
 tech = Tech()
 design = Design(tech)
 tcl = design.evalTclString
-tcl("source flow/eland_subcore/config.tcl")
-
-
-def setting(name):
-    return tcl(f"set {name}")
-
-
-def number(name):
-    return float(setting(name))
-
-
 design.readDb(sys.argv[1])
 block = design.getBlock()
 technology = block.getDataBase().getTech()
@@ -35,6 +24,14 @@ def fail(message):
     print(f"FAIL {message}")
 
 
+def finish(passed):
+    if failures:
+        print(f"check_floorplan: {len(failures)} failures")
+        sys.exit(1)
+    print(f"check_floorplan: {passed}")
+    sys.exit(0)
+
+
 def um(value):
     return value / dbu
 
@@ -45,6 +42,114 @@ def area(box):
 
 die = block.getDieArea()
 core = block.getCoreArea()
+
+
+def sides(box):
+    touched = []
+    if box.yMax() == die.yMax():
+        touched.append("north")
+    if box.yMin() == die.yMin():
+        touched.append("south")
+    if box.xMax() == die.xMax():
+        touched.append("east")
+    if box.xMin() == die.xMin():
+        touched.append("west")
+    return touched
+
+
+# eland_tc: the register port and scan on the east end, the fill port over
+# the banks to the north, and the command and result ports, clock and reset
+# to the south
+top_edges = {
+    "north": (["fill_*"], "M5"),
+    "south": (["cmd_*", "res_*", "clk", "rst_n"], "M5"),
+    "east": (["reg_*", "scan_*"], "M4"),
+}
+
+
+def on_track(box, layer, side):
+    grid = block.findTrackGrid(layer)
+    if grid is None:
+        return False
+    if side in ("east", "west"):
+        centre = (box.yMin() + box.yMax()) // 2
+        patterns = [grid.getGridPatternY(i) for i in range(grid.getNumGridPatternsY())]
+    else:
+        centre = (box.xMin() + box.xMax()) // 2
+        patterns = [grid.getGridPatternX(i) for i in range(grid.getNumGridPatternsX())]
+    return any(0 <= centre - origin < count * step and (centre - origin) % step == 0
+               for origin, count, step in patterns)
+
+
+def check_top_pins():
+    placed = {side: [] for side in top_edges}
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = term.getName()
+        wanted = [side for side, (patterns, _) in top_edges.items()
+                  if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        if len(wanted) != 1:
+            fail(f"pin {name} belongs to {len(wanted)} edge groups")
+            continue
+        side = wanted[0]
+        layer = technology.findLayer(top_edges[side][1])
+        boxes = [box for pin in term.getBPins() for box in pin.getBoxes()]
+        if not boxes:
+            fail(f"pin {name} is not placed")
+        for box in boxes:
+            touched = sides(box)
+            if side not in touched:
+                fail(f"pin {name} is on the {touched[0] if touched else 'inside'} side, expected {side}")
+                continue
+            if box.getTechLayer().getName() != layer.getName():
+                fail(f"pin {name} is on {box.getTechLayer().getName()}, expected {layer.getName()}")
+                continue
+            width = min(box.xMax() - box.xMin(), box.yMax() - box.yMin())
+            if width < layer.getWidth() or area(box) < layer.getArea():
+                fail(f"pin {name} is {um(width):.3f} um wide and {area(box):.4f} um2, "
+                     f"under the minimum of {layer.getName()}")
+            if not on_track(box, layer, side):
+                fail(f"pin {name} is off the {layer.getName()} tracks")
+            placed[side].append((name, box))
+
+    # neighbours on one edge keep the layer's spacing
+    for side, pins in placed.items():
+        if not pins:
+            fail(f"no pins on the {side} edge")
+            continue
+        layer = technology.findLayer(top_edges[side][1])
+        along = (lambda box: (box.yMin(), box.yMax())) if side == "east" else (lambda box: (box.xMin(), box.xMax()))
+        pins.sort(key=lambda item: along(item[1]))
+        gaps = []
+        for (first, a), (second, b) in zip(pins, pins[1:]):
+            gap = along(b)[0] - along(a)[1]
+            gaps.append(gap)
+            if gap < 0:
+                fail(f"pins {first} and {second} overlap on {layer.getName()}")
+            elif gap < layer.getSpacing():
+                fail(f"pins {first} and {second} are {um(gap):.3f} um apart on {layer.getName()}, "
+                     f"under its spacing of {um(layer.getSpacing()):.3f} um")
+        low, high = along(pins[0][1])[0], along(pins[-1][1])[1]
+        closest = f", closest {um(min(gaps)):.3f} um apart" if gaps else ""
+        print(f"pins {side}: {len(pins)} on {layer.getName()} from {um(low):.3f} to {um(high):.3f} um{closest}")
+
+
+if block.getName() == "eland_tc":
+    check_top_pins()
+    finish("all pin edges of eland_tc met")
+
+tcl("source flow/eland_subcore/config.tcl")
+
+
+def setting(name):
+    return tcl(f"set {name}")
+
+
+def number(name):
+    return float(setting(name))
+
+
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 
@@ -230,7 +335,4 @@ else:
     if loose:
         fail(f"{loose} scan flops are on no chain")
 
-if failures:
-    print(f"check_floorplan: {len(failures)} failures")
-    sys.exit(1)
-print("check_floorplan: all floorplan targets met")
+finish("all floorplan targets met")

@@ -1,4 +1,4 @@
-# Writes a copy of a placed eland_subcore with one floorplan target broken (openroad -python)
+# Writes a copy of a placed eland_subcore or eland_tc with one floorplan target broken (openroad -python)
 import sys
 
 import odb
@@ -33,6 +33,32 @@ elif fault == "pin_side":
     odb.dbBox_create(pin, layer, x1, die.yMin(), x2, die.yMin() + height)
     pin.setPlacementStatus("PLACED")
     print("issue_op[0] moved to the south edge")
+elif fault == "scan_pin_south":
+    # put scan_in[0] back on the south edge, on M5 where the scan pins once were
+    term = block.findBTerm("scan_in[0]")
+    layer = block.getDataBase().getTech().findLayer("M5")
+    dbu = block.getDbUnitsPerMicron()
+    offset, pitch = round(0.012 * dbu), round(0.048 * dbu)
+    x = offset + round((250 * dbu - offset) / pitch) * pitch
+    half_width = layer.getWidth() // 2
+    bottom = block.getDieArea().yMin()
+    for pin in term.getBPins():
+        odb.dbBPin_destroy(pin)
+    pin = odb.dbBPin_create(term)
+    odb.dbBox_create(pin, layer, x - half_width, bottom, x + half_width, bottom + round(0.192 * dbu))
+    pin.setPlacementStatus("FIRM")
+    print(f"scan_in[0] moved to the south edge at x = {x / dbu:.3f} um")
+elif fault == "pin_overlap":
+    # put scan_out[0] on the track of its neighbour scan_in[0]
+    neighbour = block.findBTerm("scan_in[0]").getBPins()[0].getBoxes()[0]
+    term = block.findBTerm("scan_out[0]")
+    layer = neighbour.getTechLayer()
+    for pin in term.getBPins():
+        odb.dbBPin_destroy(pin)
+    pin = odb.dbBPin_create(term)
+    odb.dbBox_create(pin, layer, neighbour.xMin(), neighbour.yMin(), neighbour.xMax(), neighbour.yMax())
+    pin.setPlacementStatus("FIRM")
+    print("scan_out[0] moved onto the track of scan_in[0]")
 else:
     raise SystemExit(f"unknown fault {fault}")
 

@@ -1,14 +1,20 @@
 #!/usr/bin/env bash
-# The floorplan check must reject a placed partition with a rotated SRAM or a pin on the wrong side.
+# The floorplan check must reject a placed partition with a rotated SRAM or a pin on the wrong side,
+# and a top floorplan with a scan pin off the east edge or two pins on one track.
 set -u
-build=${BUILD_DIR:-build/eland_subcore}
+level=${1:-partition}
+case $level in
+    partition) database=${BUILD_DIR:-build/eland_subcore}/place.odb ;;
+    top) database=${TOP_BUILD:-build/eland_tc}/floorplan.odb ;;
+    *) echo "usage: $0 [partition|top]"; exit 2 ;;
+esac
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 status=0
 
 expect_failure() {
     local fault=$1 pattern=$2
-    if ! openroad -python -exit -threads 1 tests/break_floorplan.py "$build/place.odb" "$scratch/$fault.odb" "$fault" \
+    if ! openroad -python -exit -threads 1 tests/break_floorplan.py "$database" "$scratch/$fault.odb" "$fault" \
             > "$scratch/$fault.build.log" 2>&1; then
         echo "FAIL $fault: could not build the bad database"
         tail -5 "$scratch/$fault.build.log"
@@ -27,6 +33,11 @@ expect_failure() {
     fi
 }
 
-expect_failure rotated_macro "is R180 with pins east, expected R0 with pins west"
-expect_failure pin_side "pin issue_op\[0\] is on the south side, expected north"
+if [ "$level" = partition ]; then
+    expect_failure rotated_macro "is R180 with pins east, expected R0 with pins west"
+    expect_failure pin_side "pin issue_op\[0\] is on the south side, expected north"
+else
+    expect_failure scan_pin_south "pin scan_in\[0\] is on the south side, expected east"
+    expect_failure pin_overlap "pins scan_\(in\|out\)\[0\] and scan_\(in\|out\)\[0\] overlap on M4"
+fi
 exit $status

@@ -95,8 +95,12 @@ def track(value, offset, pitch):
     return offset + round((value - offset) / pitch) * pitch
 
 
+def chain_key(name):
+    base, index = bus_key(name)
+    return (index, base)
+
+
 def place_pins(names, edge, start, end):
-    names = sorted(names, key=bus_key)
     step = (end - start) / max(len(names), 1)
     for i, name in enumerate(names):
         bterm = block.findBTerm(name)
@@ -132,15 +136,33 @@ missing = [p for p in ports if p not in placed]
 if missing:
     sys.exit(f"ports without a place: {missing}")
 
-place_pins(fill, "N", bank_west, bank_east)
-place_pins(command_result, "S", bank_west, bank_east)
+place_pins(sorted(fill, key=bus_key), "N", bank_west, bank_east)
+place_pins(sorted(command_result, key=bus_key), "S", bank_west, bank_east)
 centre = plan["width"] / 2
-place_pins(clock_reset, "S", centre - 1.0, centre + 1.0)
-place_pins(register, "E", 2.0, plan["height"] - 2.0)
-# Scan pins face the staging region, where nearly all of the top's flops
-# are. On the east edge a chain's first and last flops lay 300 um or more
-# from their pins, beyond the half period that the ports have.
-place_pins(scan, "S", bank_east + 2.0, centre - 4.0)
+place_pins(sorted(clock_reset, key=bus_key), "S", centre - 1.0, centre + 1.0)
+
+# east edge: scan to the south and the register port above it, at one pitch
+# The scan nets turn into the south strip towards the partitions' scan pins,
+# and the register bus has its tracks in the north strip. Each chain's
+# scan_in and scan_out stand together, in chain order from the south. They
+# are not put beside reg_clk and reg_rst_n, because no chain begins or ends
+# at the register port's synchronizers.
+east = sorted(scan, key=chain_key) + sorted(register, key=bus_key)
+place_pins(east, "E", 2.0, plan["height"] - 2.0)
+
+
+# spacing of neighbouring pins on each edge, for the log
+def pin_centre(name, edge):
+    box = block.findBTerm(name).getBPins()[0].getBoxes()[0]
+    return (box.xMin() + box.xMax()) / 2 if edge in ("N", "S") else (box.yMin() + box.yMax()) / 2
+
+
+for edge, names in (("N", fill), ("S", command_result + clock_reset), ("E", east)):
+    centres = sorted(pin_centre(name, edge) for name in names)
+    gaps = [b - a for a, b in zip(centres, centres[1:])]
+    layer = layer_v if edge in ("N", "S") else layer_h
+    print(f"pins {edge}: {len(names)} on {layer.getName()}, {centres[0] / dbu:.3f} to {centres[-1] / dbu:.3f} um, "
+          f"closest {min(gaps) / dbu:.3f} um apart")
 
 # taps, with rows cut around every macro
 tap = "TAPCELL" + tcl("asap7_cell_suffix [lindex $::asap7_synth_vts 0]")

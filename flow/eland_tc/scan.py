@@ -393,27 +393,34 @@ def walk(group, northward):
     return order
 
 
-# Chain ends. The scan ports are timed at half the core period in the
-# functional mode, and the SI checks stay timed there, so every chain begins
-# and ends on a flop near its pins. The long way out to a chain's band is
-# then a register path with the whole period.
+# Chain ends. Every flop of the top's own lies far west of the scan pins on
+# the east edge, so a chain begins and ends on the flops of its band nearest
+# its pins, and the long wire is on the port nets. Those are false for setup
+# in the functional mode, whereas an SI path is timed there at the core
+# period once the flow frees the enable. The ends avoid flops behind clock
+# gates where the band has others, because with scan_en at 1 the timer cuts
+# each gate's clock arc and would leave the port path untimed in shift.
 core_flops = [flop for flop in members if domains[flop.getName()] == "clk"]
 register_flops = [flop for flop in members if domains[flop.getName()] == "reg_clk"]
 synchronized = set(pairs) | set(pairs.values())
 
 
+def behind_gate(inst):
+    net = through_repeaters(inst.findITerm("CLK").getNet())
+    driver = net.getFirstOutput() if net is not None else None
+    return driver is not None and driver.getInst().getMaster().getName().startswith("ICG")
+
+
 def nearest(candidates, port_name, taken):
     px, py = pin_location(port_name)
-    best = min((flop for flop in candidates if flop.getName() not in taken and flop.getName() not in synchronized),
+    free = [flop for flop in candidates if flop.getName() not in taken and flop.getName() not in synchronized]
+    best = min([flop for flop in free if not behind_gate(flop)] or free,
                key=lambda flop: abs(centre(flop)[0] - px) + abs(centre(flop)[1] - py))
     taken.add(best.getName())
     return best
 
 
-taken = set()
-heads = {port: nearest(core_flops, f"scan_in[{port}]", taken) for port in chain_ports}
-tails = {port: nearest(core_flops, f"scan_out[{port}]", taken) for port in chain_ports}
-body = sorted((flop for flop in core_flops if flop.getName() not in taken), key=lambda inst: centre(inst))
+body = sorted(core_flops, key=lambda inst: centre(inst))
 
 # The register-clock flops go into the middle of the last chain, so that
 # every scan port stays on the core clock and the chain changes clock twice.
@@ -424,11 +431,15 @@ chains = {}
 start = 0
 for index, port in enumerate(chain_ports):
     last = port == chain_ports[-1]
-    band = body[start:] if last else body[start:start + sizes[index] - 2]
+    band = body[start:] if last else body[start:start + sizes[index]]
     start += len(band)
+    taken = set()
+    head = nearest(band, f"scan_in[{port}]", taken)
+    tail = nearest(band, f"scan_out[{port}]", taken)
+    band = [flop for flop in band if flop.getName() not in taken]
     half = len(band) // 2
     middle = walk(register_flops, False) if last else []
-    chains[port] = [heads[port]] + walk(band[:half], True) + middle + walk(band[half:], False) + [tails[port]]
+    chains[port] = [head] + walk(band[:half], True) + middle + walk(band[half:], False) + [tail]
 if start != len(body):
     raise SystemExit(f"chain bands took {start} of {len(body)} flops")
 
