@@ -104,6 +104,7 @@ clean-subcore:
 # ---------------------------------------------------------------- top level
 
 -include flow/eland_tc/rules.mk
+-include flow/check_top.mk
 
 # ---------------------------------------------------------------- back end and tests
 
@@ -131,3 +132,6 @@ targets-top: $(TOP_BUILD)/place.odb
 
 # full rebuild and sign-off of both levels, outside CI
 -include flow/signoff.mk
+
+# hand-off views and timing excerpts
+-include flow/handoff.mk
