@@ -132,6 +132,7 @@ targets-top: $(TOP_BUILD)/place.odb
 
 # full rebuild and sign-off of both levels, outside CI
 -include flow/signoff.mk
+-include flow/combined_ir.mk
 
 # hand-off views and timing excerpts
 -include flow/handoff.mk

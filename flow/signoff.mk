@@ -16,7 +16,7 @@ SCAN_SHIFT_TOP := $(if $(shell grep -l '^scan-shift-top *:' $(MAKEFILE_LIST) 2>/
 
 SIGNOFF_STEPS := backend-subcore backend-top power-sources signoff-subcore signoff-top \
 	scan-shift-subcore $(SCAN_SHIFT_TOP) xstate targets-subcore targets-top \
-	flat-timing ir-map-subcore ir-map-top
+	flat-timing ir-map-subcore ir-map-top combined-ir
 
 # Cores for each signoff run, kept low so that a level's sign-off can run
 # beside the other level's build under make -j2.
@@ -44,6 +44,7 @@ step.targets-top = $(SIGNOFF_MAKE) targets-top
 step.flat-timing = bash scripts/flat_timing.sh --out $(BUILD)/flat_timing
 step.ir-map-subcore = $(call ir_map,eland_subcore,runs/subcore_ir.png)
 step.ir-map-top = $(call ir_map,eland_tc,runs/top_ir.png)
+step.combined-ir = $(SIGNOFF_MAKE) combined-ir COMBINED_IR_PICTURE=runs/combined_ir.png
 
 # What each step reads. The top's levels check reads the partition's report.
 step_after.backend-top = backend-subcore
@@ -57,6 +58,7 @@ step_after.targets-top = backend-top
 step_after.flat-timing = backend-top
 step_after.ir-map-subcore = signoff-subcore
 step_after.ir-map-top = signoff-top
+step_after.combined-ir = signoff-subcore signoff-top
 
 # Each step runs into its log and keeps pass or fail. The recipe itself
 # always succeeds, so a failed step never stops the ones after it.
