@@ -22,12 +22,12 @@ report_corner_timing $build_dir/eco_before_timing.rpt {slow fast}
 # so the routing stays as it is. The margin covers the port budgets, whose
 # mean clock arrival moves by about 12 ps between a two-corner session and
 # the sign-off's one corner at a time. Hold needs delay cells, and with them
-# legalization and a new route. The new route took about 8 ps of hold back
-# in run 14, and flat timing reads a partition's hold 4 to 6 ps worse than
-# alone, so the repair aims 15 ps above zero and is skipped only from 10 ps
-# up. Slacks are in ps, the unit of the SDC.
+# legalization and a new route. The repair aims 8 ps above zero. Aiming at
+# 15 ps (run 15) put delay cells on 2,613 endpoints, most of them scan hops
+# between 8 and 15 ps, which took the partition from 54.2% to 55.8% and
+# setup from +3.5 to -6.0 ps. Slacks are in ps, the unit of the SDC.
 set setup_short [expr {[sta::worst_slack -max] < 10}]
-set hold_short [expr {[sta::worst_slack -min] < 10}]
+set hold_short [expr {[sta::worst_slack -min] < 8}]
 if {!$setup_short && !$hold_short} {
     report_corner_timing $build_dir/eco_after_timing.rpt {slow fast}
     puts "eco: setup and hold met, routing unchanged"
@@ -58,7 +58,7 @@ if {!$hold_short} {
 
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15 -setup_margin 0 -max_utilization 85 -verbose
+repair_timing -hold -hold_margin 8 -setup_margin 0 -max_utilization 85 -verbose
 set_dont_use $delay_cells
 
 set locked {}
