@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reading the requirements and the
 plan alone and working concrete cases through it. A second review later added
-four cases (R1 to R4). Each row gives the failing case, its severity, the fix
+four cases (R1 to R4). The one change of the architecture after RTL freeze,
+the staging banks' own input registers, was reviewed in the same way from the
+specification and the change alone (C1 to C3). Each row gives the failing case, its severity, the fix
 and the test or run that covers it. A row is closed only once that test or run
 exists and passes, and the status column says which rows are still open.
 
@@ -174,3 +176,33 @@ exists and passes, and the status column says which rows are still open.
        granted, as a command does at issue.
      - Bench run ``gemm_fp8`` (three refills of one half)
      - closed
+   * - C1
+     - The bank wrapper's comment said the request is registered on the
+       macro's clock branch and that the write data loads only with a
+       write. The 128 data flops run on their own gated clock, which also
+       opens in reset and in scan shift.
+     - low
+     - The comment now says that the floorplan places the flops beside the
+       macro and that the gate also opens in reset and shift.
+     - Review only
+     - closed
+   * - C2
+     - The staging engine's header comment was left unevenly wrapped.
+     - low
+     - Refilled.
+     - Review only
+     - closed
+   * - C3
+     - The write-data registers add 1,024 flops and 8 clock gates that the
+       function does not need, since the old and new write paths both take
+       one cycle from the fill buffer.
+     - low
+     - Kept. They are there for timing: run 13 missed setup by 153.4 ps on
+       the fill buffer's select into the banks' write-data pins, with hold
+       cells for the banks' 50 ps on the same long wires. The registers end
+       those wires at flops in the banks' pin channels. Top chains grow to
+       997 to 999 flops, under the 1,000 limit.
+     - Top setup at SS in the sign-off; the bank write data is equal to
+       the old design's in all 21,350 writes of a bench run with both
+       RTL versions, and every bench run's bank access log is identical
+     - open until the top's sign-off on the change

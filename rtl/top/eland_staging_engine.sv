@@ -1,12 +1,12 @@
 // Staging engine: runs one GEMM or STORE at a time, forms every bank request
 // for the banks' own input registers and registers each issue field for
-// stage S1. A GEMM walks chunk kc, row pair rp and
-// column pair cp and reads one B slot per issue. Two fetchers run ahead of it,
-// one loading the next A row pair onto the A lane and one filling the next
-// scale block into the scale buffer, both only in banks the B read leaves free.
-// A six-cycle history of issued positions keeps the accumulator loop rules, so
-// short passes get idle cycles and a GEMM of the same shape can follow at once.
-// A STORE sends one READ a cycle while the result FIFO has credit.
+// stage S1. A GEMM walks chunk kc, row pair rp and column pair cp and reads
+// one B slot per issue. Two fetchers run ahead of it, one loading the next A
+// row pair onto the A lane and one filling the next scale block into the
+// scale buffer, both only in banks the B read leaves free. A six-cycle
+// history of issued positions keeps the accumulator loop rules, so short
+// passes get idle cycles and a GEMM of the same shape can follow at once. A
+// STORE sends one READ a cycle while the result FIFO has credit.
 module eland_staging_engine #(
   parameter int DOT_LENGTH = eland_pkg::DOT_LENGTH_BUILD,
   parameter int RESULT_CREDITS = 13

@@ -10,10 +10,10 @@ module stage_bank (
   output logic [127:0] rdata
 );
 
-  // The request is registered here, beside the macro and on its clock
-  // branch, so the wires across the staging region end at flops and the
-  // macro's pins see only a short path. The write data loads only with a
-  // write.
+  // The request is registered here, and the floorplan puts these flops
+  // beside the macro, so the wires across the staging region end at flops
+  // and the macro's pins see only a short path. The write data loads with
+  // each write, and in reset and scan shift through its clock gate.
   logic         ce;
   logic         we;
   logic [7:0]   addr;
