@@ -139,6 +139,36 @@ proc report_area {file} {
     close $channel
 }
 
+# Hold repair's cells, counted by what they drive: bank pins, partition
+# pins, flops or other cells
+proc report_hold_cells {file} {
+    set counts [dict create bank 0 partition 0 flop 0 other 0]
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match hold* [$inst getName]]} continue
+        incr total
+        set kind other
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] eq "fakeram_256x128"} {
+                set kind bank
+            } elseif {[$master getName] eq "eland_subcore"} {
+                set kind partition
+            } elseif {[string match SDFH* [$master getName]] && $kind eq "other"} {
+                set kind flop
+            }
+        }
+        dict incr counts $kind
+    }
+    set channel [open $file w]
+    puts $channel "hold_cells $total"
+    dict for {kind count} $counts {
+        puts $channel "hold_cells_to_$kind $count"
+    }
+    close $channel
+}
+
 proc free_delay_cells {} {
     set ::top_delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
     unset_dont_use $::top_delay_cells

@@ -13,16 +13,32 @@ set clock_net [[$block findBTerm clk] getNet]
 # the partitions on a macro tree balanced apart from the flops. Its register
 # tree is centred on the staging region, where nearly all flops are, and the
 # few ungated flops east of that region came 50 to 200 ps late on it, so
-# they get a tree of their own, rooted at the clock pin.
+# they get trees of their own, fed from the clock pin.
+#
+# Each bank pair and its banks' request registers (chip enable, write enable
+# and address) share one feed buffer, so that the short paths from those
+# registers into the banks see a local clock at every corner. In run 13 the
+# banks hung on long taps of their own that did not speed up at FF like the
+# tree's buffers, and a bank address missed hold there by 34 ps. The write
+# data registers stay on the main tree behind their clock gates, at the
+# fill buffer's arrival: on the pair's feed, the builder balanced them
+# against the request registers, and the pair then came 70 to 90 ps after
+# the main tree's flops, too late for hold from the fill buffer.
 set east_edge [[[$block findInst u_subcore0] getBBox] xMin]
-set bank_clock_pins {}
+set bank_clock_pins [dict create]
+set register_clock_pins [dict create]
 set partition_clock_pins {}
 set east_flop_pins {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {$master eq "fakeram_256x128"} {
-        lappend bank_clock_pins $iterm
+    if {[regexp {^g_bank\\?\[([0-9])\\?\]\.u_bank\.} [$inst getName] -> bank] && [$iterm isInputSignal]
+        && ($master eq "fakeram_256x128" || [string match SDFH* $master])} {
+        if {$master eq "fakeram_256x128"} {
+            dict lappend bank_clock_pins [expr {$bank / 2}] $iterm
+        } else {
+            dict lappend register_clock_pins [expr {$bank / 2}] $iterm
+        }
     } elseif {$master eq "eland_subcore"} {
         lappend partition_clock_pins $iterm
     } elseif {[string match SDFH* $master] && [lindex [$inst getLocation] 0] > $east_edge} {
@@ -32,8 +48,9 @@ foreach iterm [$clock_net getITerms] {
     }
     $iterm disconnect
 }
-puts "cts: [llength $bank_clock_pins] bank, [llength $partition_clock_pins] partition and\
-    [llength $east_flop_pins] east flop clock pins set aside"
+puts "cts: [llength [concat {*}[dict values $bank_clock_pins]]] bank,\
+    [llength [concat {*}[dict values $register_clock_pins]]] bank register,\
+    [llength $partition_clock_pins] partition and [llength $east_flop_pins] east flop clock pins set aside"
 
 proc add_buffer {name x y input} {
     set buffer [odb::dbInst_create [ord::get_db_block] $::tree_master $name]
@@ -48,16 +65,58 @@ proc add_buffer {name x y input} {
     return $buffer
 }
 
-# The east tree is built beside the main one under a clock of its own on
-# its root buffer, whose input stays open until both trees stand.
+# The east flops are built beside the main tree, in one tree for each strip
+# they lie in, each under a clock of its own on its root buffer at the
+# strip's flops' centre. In run 13 one east tree served both strips, its
+# branch buffers over the partitions were legalized into the south strip,
+# and leaves 60 to 90 um from their flops gave 107 ps of clock slew at TT
+# against 60 ps. A root's input stays open until every tree stands.
 set pin_box [[$block findBTerm clk] getBBox]
 set root_x [$pin_box xMin]
 set root_y [expr {[[$block getCoreArea] yMin] + 270}]
-set east_root [add_buffer clock_east_root $root_x $root_y ""]
+set partition_box [[$block findInst u_subcore0] getBBox]
+set east_groups [dict create]
 foreach iterm $east_flop_pins {
-    $iterm connect [[$east_root findITerm Y] getNet]
+    set y [lindex [[$iterm getInst] getLocation] 1]
+    if {$y >= [$partition_box yMax]} {
+        dict lappend east_groups north $iterm
+    } elseif {$y < [$partition_box yMin]} {
+        dict lappend east_groups south $iterm
+    } else {
+        dict lappend east_groups end $iterm
+    }
 }
-create_clock -name clk_east -period 1000 [get_pins clock_east_root/Y]
+set east_roots [dict create]
+dict for {strip iterms} $east_groups {
+    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set root [add_buffer clock_east_${strip}_root $x $y ""]
+    foreach iterm $iterms {
+        $iterm connect [[$root findITerm Y] getNet]
+    }
+    create_clock -name clk_east_$strip -period 1000 [get_pins clock_east_${strip}_root/Y]
+    dict set east_roots $strip $root
+    puts "cts: east $strip tree, [llength $iterms] flops"
+}
+
+# Each pair's request registers get a small tree below a root of their
+# own, placed at their centre in the pair's channel, under a clock of its
+# own until the root is fed.
+set pair_roots [dict create]
+dict for {pair iterms} $register_clock_pins {
+    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set root [add_buffer bank_pair_root_$pair $x $y ""]
+    foreach iterm $iterms {
+        $iterm connect [[$root findITerm Y] getNet]
+    }
+    create_clock -name clk_bank_pair_$pair -period 1000 [get_pins bank_pair_root_$pair/Y]
+    dict set pair_roots $pair $root
+}
 
 # One buffer type at every level, and buffers every 25 um with clusters of
 # at most 30 um, as in the partition. With the builder's defaults run 11's
@@ -66,7 +125,12 @@ create_clock -name clk_east -period 1000 [get_pins clock_east_root/Y]
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
     -distance_between_buffers 25 -sink_clustering_max_diameter 30
-delete_clock [get_clocks clk_east]
+foreach strip [dict keys $east_roots] {
+    delete_clock [get_clocks clk_east_$strip]
+}
+foreach pair [dict keys $pair_roots] {
+    delete_clock [get_clocks clk_bank_pair_$pair]
+}
 
 # Two more buffers ahead of the main tree, about 50 ps, let the spine below
 # reach u_subcore3 at the east end its insertion delay ahead of the top's
@@ -79,7 +143,32 @@ foreach k {0 1} {
 foreach iterm $tree_loads {
     $iterm connect $input
 }
-[$east_root findITerm A] connect $clock_net
+
+# Each east root is fed from the clock pin through a relay buffer in the
+# partition channel nearest the pin, halfway up the die, so that no wire of
+# the feed runs more than about half the die's height and width.
+set channel_xs {}
+foreach west {u_subcore0 u_subcore1 u_subcore2} east {u_subcore1 u_subcore2 u_subcore3} {
+    lappend channel_xs [expr {([[[$block findInst $west] getBBox] xMax] + [[[$block findInst $east] getBBox] xMin]) / 2}]
+}
+set relay_x [lindex $channel_xs 0]
+foreach x $channel_xs {
+    if {abs($x - $root_x) < abs($relay_x - $root_x)} {
+        set relay_x $x
+    }
+}
+set relay_y [expr {([$partition_box yMin] + [$partition_box yMax]) / 2}]
+set east_feeds {}
+dict for {strip root} $east_roots {
+    lassign [$root getLocation] x y
+    if {$strip eq "north"} {
+        set relay [add_buffer clock_east_${strip}_relay $relay_x $relay_y $clock_net]
+    } else {
+        set relay [add_buffer clock_east_${strip}_relay [expr {($x + $root_x) / 2}] $root_y $clock_net]
+    }
+    [$root findITerm A] connect [[$relay findITerm Y] getNet]
+    lappend east_feeds [list $relay $clock_net [dict get $east_groups $strip] 0.0 0]
+}
 
 set ::clock_tree_built 1
 read_sdc constraints/eland_tc.func.sdc
@@ -157,7 +246,7 @@ proc spine_tap {x} {
 # the spine and each bank from the main tree. Delay buffers of the tree's type between a feed's tap and
 # its buffer bring the mean arrival of its sinks to the main tree's, their
 # count set from the measured error, four times over.
-set feeds [list [list $east_root $clock_net $east_flop_pins 0.0 0]]
+set feeds $east_feeds
 foreach iterm $partition_clock_pins {
     lassign [location $iterm] x y
     set tap [spine_tap $x]
@@ -166,38 +255,40 @@ foreach iterm $partition_clock_pins {
     lappend feeds [list $buffer $tap [list $iterm] $insertion 0]
 }
 
-# Each bank clock pin is fed through a buffer beside it from the nearest
-# net of the main tree whose clock comes 40 ps or more ahead of the flops.
-# Hung on a leaf's parent net instead, a bank came 100 ps late behind the
-# wire from that net's driver. The banks are clocked 50 ps ahead of the
-# flops, since their data pins need 50 ps of hold at every corner, and at
-# the flops' own arrival they took about 1,500 hold buffers.
-set bank_lead 50.0
+# Each bank pair is fed through a buffer in its channel, beside the banks'
+# clock pins, from the nearest net of the main tree whose clock comes early
+# enough for the delay buffers to bring the pair's request registers to the
+# flops' mean arrival. The banks hang on that buffer directly, so they are
+# clocked ahead of their request registers by the pair's root and its
+# leaves, and ahead of the write data by about as much as before, when they
+# were fed 50 ps ahead of the main tree.
+set pair_lead 120.0
 proc ungated {inst} {
     set net [[$inst findITerm A] getNet]
-    while {[llength [$net getBTerms]] == 0} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             return 0
         }
         set net [[[$driver getInst] findITerm A] getNet]
     }
-    return 1
+    return [expr {$net ne "NULL"}]
 }
 
 set taps {}
 foreach inst [$block getInsts] {
     if {![regexp {^(clkbuf|delaybuf|clock_root_delay)} [$inst getName]] || ![ungated $inst]} continue
     set arrival [dict values [clock_arrivals [pin_of [$inst findITerm Y]] clk slow]]
-    if {[llength $arrival] && [lindex $arrival 0] * 1e12 <= $target - $bank_lead - 40} {
+    if {[llength $arrival] && [lindex $arrival 0] * 1e12 <= $target - $pair_lead} {
         lappend taps $inst
     }
 }
-foreach iterm $bank_clock_pins {
-    lassign [location $iterm] x y
-    set box [[$iterm getInst] getBBox]
-    set outward [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
-    set x [expr {$x + $outward * 3 * $dbu}]
+dict for {pair root} $pair_roots {
+    set bank_pins [dict get $bank_clock_pins $pair]
+    set xs [lmap iterm $bank_pins {lindex [location $iterm] 0}]
+    set ys [lmap iterm $bank_pins {lindex [location $iterm] 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     set nearest ""
     set best 1e18
     foreach inst $taps {
@@ -209,9 +300,16 @@ foreach iterm $bank_clock_pins {
         }
     }
     set tap [[$nearest findITerm Y] getNet]
-    set buffer [add_buffer bank_clock_[llength $feeds] $x $y $tap]
-    $iterm connect [[$buffer findITerm Y] getNet]
-    lappend feeds [list $buffer $tap [list $iterm] $bank_lead 0]
+    set buffer [add_buffer bank_clock_$pair $x $y $tap]
+    set pair_net [[$buffer findITerm Y] getNet]
+    foreach iterm $bank_pins {
+        $iterm connect $pair_net
+    }
+    [$root findITerm A] connect $pair_net
+    set register_pins [lmap iterm [dict get $register_clock_pins $pair] {
+        expr {[string match SDFH* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+    }]
+    lappend feeds [list $buffer $tap $register_pins 0.0 0]
 }
 
 foreach round {1 2 3 4} {
@@ -364,4 +462,4 @@ report_corner_timing $build_dir/cts_timing.rpt {slow fast}
 report_clock_arrivals $build_dir/cts_clock.rpt {slow fast}
 report_area $build_dir/cts_area.rpt
 report_design_area
-write_db $build_dir/cts.odb
+write_db $build_dir/cts_func.odb

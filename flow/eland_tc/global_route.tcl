@@ -29,6 +29,13 @@ repair_timing -setup -setup_margin 10 -max_utilization 85
 # incremental route.
 free_delay_cells
 repair_timing -hold -hold_margin 10 -setup_margin 20 -max_utilization 85
+
+# Delay cells are weak, and in run 13 one drove a long bank wire at 0.44 ns
+# against 0.32. Slew and load are repaired after them, with the partition
+# pins' 0.1 ns limits from their views, and hold once more for what that
+# buffering undid.
+repair_design -slew_margin 20 -max_utilization 85
+repair_timing -hold -hold_margin 10 -setup_margin 20 -max_utilization 85
 bar_delay_cells
 global_connect
 detailed_placement -max_displacement {200 100}
@@ -38,5 +45,6 @@ estimate_parasitics -global_routing
 report_corner_timing $build_dir/global_route_repair_timing.rpt {slow fast}
 report_clock_arrivals $build_dir/global_route_clock.rpt {slow fast}
 report_area $build_dir/global_route_area.rpt
+report_hold_cells $build_dir/global_route_hold_cells.rpt
 report_design_area
 write_db $build_dir/global_route.odb

@@ -17,6 +17,46 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 global_placement -density 0.55 -timing_driven -pad_left 1 -pad_right 1
 
+# Each bank's input register goes into its pair's pin channel, between the
+# two banks' halos, so the wires from the engine and the fill buffer end
+# there and the banks' pins see short paths. Global placement puts most of
+# them there by their nets, and the rest are moved straight into the
+# channel before legalization. With the channels as regions of the
+# database, global placement diverged (GPL-0307), and with them set after
+# it, legalization had not ended after 13 minutes.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {2 * $dbu}]
+set pair_cells [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^g_bank\\?\[([0-9])\\?\]\.u_bank\.} [$inst getName] -> bank]} continue
+    if {[[$inst getMaster] isBlock]} {
+        set bank_box($bank) [$inst getBBox]
+    } else {
+        dict lappend pair_cells [expr {$bank / 2}] $inst
+    }
+}
+foreach pair {0 1 2 3} {
+    set west $bank_box([expr {2 * $pair}])
+    set east $bank_box([expr {2 * $pair + 1}])
+    set x_low [expr {[$west xMax] + $halo}]
+    set x_high [expr {[$east xMin] - $halo}]
+    set y_low [$west yMin]
+    set y_high [[$block getCoreArea] yMax]
+    set moved 0
+    foreach inst [dict get $pair_cells $pair] {
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x y
+        set x_new [expr {min(max($x, $x_low), $x_high - [$box getDX])}]
+        set y_new [expr {min(max($y, $y_low), $y_high - [$box getDY])}]
+        if {$x_new != $x || $y_new != $y} {
+            $inst setLocation $x_new $y_new
+            incr moved
+        }
+    }
+    puts "place: bank pair $pair, [llength [dict get $pair_cells $pair]] register cells, $moved moved into its channel"
+}
+
 # Global placement leaves a few cells up to about 60 um from a free site,
 # beyond the legalizer's default search, so widen it.
 detailed_placement -max_displacement {200 100}

@@ -68,7 +68,7 @@ $(TOP_BUILD)/scan.inputs: FORCE | $(SUBCORE_LIBS)
 	$(call content_stamp,$(TOP_BACKEND) $(TOP_FLOW)/scan.py)
 
 $(TOP_BUILD)/cts.inputs: FORCE | $(SUBCORE_LIBS)
-	$(call content_stamp,$(TOP_BACKEND) $(TOP_FLOW)/cts.tcl)
+	$(call content_stamp,$(TOP_BACKEND) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/shift_hold.tcl constraints/eland_tc.shift.sdc)
 
 $(TOP_BUILD)/global_route.inputs: FORCE | $(SUBCORE_LIBS)
 	$(call content_stamp,$(TOP_BACKEND) $(TOP_FLOW)/global_route.tcl)
@@ -139,6 +139,9 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/scan.odb $(TOP_BUILD)/cts.inputs
 	$(call logged,$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/cts.log)
 	@cat $(TOP_BUILD)/cts_clock.rpt
 	@head -4 $(TOP_BUILD)/cts_timing.rpt
+	$(call logged,$(TOP_OPENROAD) $(TOP_FLOW)/shift_hold.tcl,$(TOP_BUILD)/shift_hold.log)
+	@head -4 $(TOP_BUILD)/cts_shift_timing.rpt
+	@cat $(TOP_BUILD)/cts_hold_cells.rpt
 
 # Global routing stops on overflow, so detailed routing starts only from a
 # clean global route.
