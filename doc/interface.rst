@@ -2,13 +2,16 @@ Eland-TC interface
 ==================
 
 Eland-TC is seen from outside through four ports on the core clock ``clk``
-(fill, command, result and scan) and one register port on ``reg_clk``. This
-document gives every port, register, command and data layout, and the outcome
-wherever two requests meet on one address or resource. The sub-core partition
-``eland_subcore`` is specified at the end, because the top and the partition
-are built separately and meet only at these pins.
+(fill, command, result and scan) and one register port on ``reg_clk``. A
+scheduler stages operands into the staging memory through the fill port,
+queues commands on the command port and takes the results of STOREs from the
+result port, and software reaches the registers through the register port.
+Wherever two requests meet on one address or resource, the outcome is fixed
+(Requests that meet on one resource). The sub-core partition ``eland_subcore``
+has ports of its own, given at the end, because the top and the partition are
+built separately and meet only at those pins.
 
-All data buses are little-endian: element ``k`` of a packed vector sits at the
+All data buses are little-endian. Element ``k`` of a packed vector sits at the
 lowest bits, so an FP8 element ``k`` is ``[8k+7:8k]`` and an FP4 element ``k``
 is ``[4k+3:4k]``. Every valid/ready port transfers a beat in a cycle in which
 both ``valid`` and ``ready`` are high at the rising edge of ``clk``. A source
@@ -354,8 +357,8 @@ group may carry the same index.
 The engine reads one B slot every issue cycle and fetches A slots and scale
 words ahead of need, in cycles whose B read uses other banks. Because a slot's
 words are consecutive, one cycle's B words never share a bank. An issue cycle
-in which an A slot or scale word has not arrived in time is a stall, counted in
-``STALLS``. Small tiles stall by nature: the A lane loads one sub-core a
+in which an A slot or scale word has not arrived in time is a stall, counted
+in ``STALLS``. Small tiles stall by nature. The A lane loads one sub-core a
 cycle, so a tile with ``C < 4`` cannot keep the array busy.
 
 Result layout
@@ -494,11 +497,10 @@ ends. The recorded command's signals come when it completes.
 Refusals and special cases:
 
 - A PREEMPT while a drain runs, or while ``SAVED`` is set, is refused
-  (``ERROR.PREEMPT_REFUSED``),
-  except during a reload: a PREEMPT during a reload stops the reload at once,
-  leaves the saved context in place, flushes the queue and starts discarding.
-  The spill memories are not written, so a later RESUME reloads the same
-  context.
+  (``ERROR.PREEMPT_REFUSED``). A reload is the exception. A PREEMPT during a
+  reload stops the reload at once, leaves the saved context in place, flushes
+  the queue and starts discarding. The spill memories are not written, so a
+  later RESUME reloads the same context.
 - A RESUME with no context saved, with commands queued, or while an
   accumulator command runs, is refused (``ERROR.RESUME_REFUSED``).
 - A PREEMPT with no accumulator command running still drains and saves the
@@ -538,7 +540,7 @@ Requests that meet on one resource
    * - Case
      - Outcome
    * - Fill write and GEMM read on one bank in one cycle
-     - The read goes first; the fill beat waits in the fill buffer.
+     - The read goes first, and the fill beat waits in the fill buffer.
    * - Fill write to a word that a running GEMM still reads
      - Not prevented by the block. The load path orders them with a fill wait
        on a semaphore that the GEMM signals.
@@ -548,8 +550,8 @@ Requests that meet on one resource
      - The write sets the value, waits are held a cycle, signals add to the
        written value (see Semaphores).
    * - PREEMPT and a STORE
-     - The STORE is interrupted like a GEMM. Beats already read leave first;
-       the rest follow the resume with the same tag.
+     - The STORE is interrupted like a GEMM. Beats already read leave first,
+       and the rest follow the resume with the same tag.
    * - PREEMPT and RESUME or reload
      - See Preemption. A PREEMPT during a reload keeps the saved context.
    * - PREEMPT and a command stalled at ``cmd_*``
@@ -557,13 +559,13 @@ Requests that meet on one resource
    * - Core reset and a saved context
      - The saved context is lost and ``SAVED`` is clear.
    * - Two fills to one staging word
-     - Written in the order taken; the later beat wins.
+     - Written in the order taken, so the later beat wins.
 
 Partition ports
 ---------------
 
-``eland_subcore`` is placed four times. It has no handshake: the top issues at
-most one operation a cycle, and the partition's latencies are fixed.
+``eland_subcore`` is placed four times. It has no handshake, because the top
+issues at most one operation a cycle and the partition's latencies are fixed.
 
 .. list-table::
    :header-rows: 1

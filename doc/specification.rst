@@ -72,18 +72,19 @@ power of two:
      - ``2^(X - 127)``
      - ``X = 255`` is NaN
 
-A dot-product unit computes, for one chunk, ``d = round(S * 2^(XA + XB - 254))``
-where ``S`` is the exact sum of the chunk's products and ``XA`` and ``XB`` are
-the row's and the column's scale. The sum is exact: products are formed without
-rounding and added in a fixed-point sum wide enough for every case (a 69-bit
-two's-complement value with its least significant bit at ``2^-32`` holds the
-sum of 16 products of any two formats). Rounding happens once, to FP32:
+A dot-product unit computes, for one chunk,
+``d = round(S * 2^(XA + XB - 254))`` where ``S`` is the exact sum of the
+chunk's products and ``XA`` and ``XB`` are the row's and the column's scale.
+The sum is exact. Products are formed without rounding and added in a
+fixed-point sum wide enough for every case (a 69-bit two's-complement value
+with its least significant bit at ``2^-32`` holds the sum of 16 products of
+any two formats). Rounding happens once, to FP32:
 
 - The exact value is rounded to a 24-bit significand, round to nearest, ties
   to even, with an unbounded exponent.
 - A rounded magnitude of ``2^128`` or more becomes infinity with the sum's sign.
 - A rounded magnitude below ``2^-126`` becomes zero with the sum's sign (flush
-  to zero; FP32 subnormals are never produced).
+  to zero, so FP32 subnormals are never produced).
 - An exact zero sum gives +0.
 
 Special values take precedence, in this order: if any element that enters a
@@ -123,7 +124,7 @@ The staging engine therefore keeps two rules, across command boundaries too:
 - A word is never read in the cycle that an earlier update writes it.
 
 Both hold when every pass (one K chunk over all ``R x C`` positions) takes at
-least 7 cycles: a value then comes back after 7 cycles or more, and its
+least 7 cycles. A value then comes back after 7 cycles or more, and its
 partner in the same word (column pair ``cp xor 1``) is read one cycle before
 or after the value itself, so no read meets a write. The engine pads a pass
 shorter than 7 cycles with idle cycles, and between two GEMMs whose tiles
@@ -141,14 +142,311 @@ engine stops at the next issue slot, waits for the accumulator loop to empty
 build), and starts all four drains in one cycle. The interface
 document gives the register side and every special case.
 
-Resets and clocks
------------------
+Floorplan
+---------
 
-``clk`` is the core clock and ``reg_clk`` the register clock, asynchronous to
-it. Each reset pin goes only into a two-flop synchronizer in its own domain.
-Every flip-flop uses the synchronized reset synchronously, because ASAP7 has no
-scan flip-flop with an asynchronous reset. Clock gates OR the synchronized
-reset into their enable, so every gated flip-flop sees the reset.
+The block is long and narrow, between the load-store unit to the north and
+the register file and scheduler to the south. From west to east it holds the
+staging region with its eight banks, the four partitions in a row, and a thin
+east end with the register port and the scan pins. Two strips run along the
+partitions, the issue trunk to the north and the result chain to the south.
+The partitions are hardened macros that route on M2 to M6. The top routes its
+signals on M2 to M7 and keeps M1 for cell pins and rails, and M8 and M9
+carry power alone. The outline and pins as a chip sees them are in the
+integration document (Eland-TC integration, Outline and Pins).
 
-In scan shift mode (``scan_en`` = 1) both clocks run at 100 MHz, every clock
-gate passes the clock, and every SRAM chip enable is held off.
+Partition
+~~~~~~~~~
+
+The partition is sized for 54% routed utilization with its SRAMs. Run 14's
+routed partition holds 8,333 um2 of cells, taps and SRAMs, so the core takes
+8,333 / 0.54 = 15,430 um2. Its height holds the 84 um spill SRAM with about
+14 um of rows above and below it, 112.32 um, and the width follows from the
+area, 137.376 um. Core sizes are multiples of 0.108 um in x (the site and
+the M1 and M3 track) and of 0.54 um in y (a pair of rows). With a margin of
+1.08 um the partition is 139.536 x 114.48 um (15,974 um2). Run 14 was built
+on a core 133.92 um wide, which its cells filled to 55.4%. The wider core
+reads 54.0% on the same cells and has not been built yet.
+
+The four accumulator SRAMs (fakeregfile_128x64, 8.36 x 33.6 um) stand at the
+centre of the core in two columns of two, back to back. The west column keeps
+its pins on its west edge and the east column is mirrored, so each column
+faces the dot-product units that it serves. Unit ``d = 2r + c`` goes to
+column ``c``, row ``r`` counted from the north. The spill SRAM
+(fakeram_256x128, 16.72 x 84 um) stands on the west edge of the core,
+mirrored so that its pins face east towards the accumulators. Every SRAM
+origin lies on a grid of 0.108 um in x and 2.16 um in y, so that its M4 pins
+land on tracks, and rows are cut in a halo of 2.16 um around it.
+
+The issue pins are on the north edge, facing the trunk, and the result,
+status, clock, reset and scan pins on the south edge, facing the result
+chain. All are on M5, spread evenly between the core's corners. B column 0
+and the results of units 0 and 2 take the west half of their edge, B column
+1 and units 1 and 3 the east half, next to the accumulator columns that use
+them, and A and the controls sit between.
+
+Top level
+~~~~~~~~~
+
+M7 is vertical in ASAP7, so no top signal can run east-west over a
+partition. Every east-west bus therefore runs on M4 and M6 in a strip beside
+the partitions, and each strip is sized so that its bits use at most 55% of
+the tracks that the power straps leave free.
+
+An M4 track is 0.048 um and an M6 track 0.064 um. The top's M6 straps are
+0.288 um wide with a VDD/VSS pair every 5.4 um, and each strap with its
+spacing covers six M6 tracks. One micron of strip height thus holds 20.83 M4
+tracks and 13.40 free M6 tracks, 34.24 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Bits at the widest point
+     - Height at 55%
+     - Height taken
+   * - North
+     - 578: issue trunk 499 shared and 4 load strobes, core-side register bus 75
+     - 30.70 um
+     - 30.78 um (114 rows)
+   * - South
+     - 343: result chain 257, status 4, scan 64 for the partitions and 16 for the top, scan enable and reset 2
+     - 18.22 um
+     - 18.36 um (68 rows)
+
+The register bus counts request, write, address (8), write data (32), read
+data (32) and acknowledge. The south count takes the whole result chain and
+every scan chain at one cross-section, which bounds the widest point.
+
+The strips were first sized at 70%. The top's own logic stands in them as
+well, above all the result FIFO under ``u_subcore0``, and once scan, the
+clock tree and hold repair had added their cells and pins, global routing
+overflowed on 17,700 edges at 70%, most of them in the south strip under
+``u_subcore0``. At 55% it ends without overflow (runs 11 and 13).
+
+A staging bank (fakeram_256x128) is 16.72 x 84 um with all its pins on its
+left edge. The banks stand in facing pairs along the north edge, the west
+bank of each pair mirrored, so that both pin edges face a shared 12 um
+channel. A pair is 45.44 um wide. With a 2 um west margin, 2.5 um between
+pairs and 2.5 um before the first partition channel, the staging region is
+193.76 um wide. The banks set its width, and the logic below them has about
+190 x 60 um.
+
+Each bank's input registers (chip enable, write enable, address and write
+data) belong to the bank's wrapper, ``stage_bank``, and are placed in the
+pair's pin channel between the two banks' halos. The engine and the fill
+buffer send the request for the next cycle, so the long wires across the
+staging region end at these registers and the bank pins see only short
+paths. The registers replace the engine's bank request registers and the
+fill unit's write-slot register, so a request reaches its bank in the same
+cycle as before, and nothing changes at the ports. The write data register
+loads only with a write, behind a clock gate of its own. The clocks of the
+pair are described under Clocks and modes.
+
+The first partition stands 5 um east of the staging region, on the
+0.048 um M5 grid so that its edge pins land on tracks, at x = 198.768 um.
+The partitions follow at a pitch of 144.576 um (the partition's 139.536 um
+and a 5 um channel, rounded up to the grid, which leaves 5.04 um), and the
+east end is 15 um. The channels carry no bus, because the trunk and the
+result chain have their strips. The die is therefore 787.050 um wide and
+18.36 + 114.48 + 30.78 = 163.62 um high (aspect 4.81, 128,777 um2, against
+the 130,000 um2 planned). ``flow/eland_tc/floorplan_plan.py`` prints this
+derivation from the partition's abstract, so a new abstract moves the
+floorplan without edits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 787.050 x 163.620 um, core 1.08 um inside the die, 598 rows
+   * - ``u_subcore0`` to ``u_subcore3``
+     - x = 198.768, 343.344, 487.920, 632.496 um, y = 18.360 um, R0
+   * - Banks 0 to 7
+     - pairs at x = 2.016, 49.920, 97.872, 145.824 um (west bank MY) with
+       the east bank 28.704 um further, y = 78.528 um
+   * - Macro halo
+     - 2 um, where rows are cut
+
+Runs 8 to 14 were built on the 133.92 um partition core, and the top's runs
+11 and 13 on a partition of 136.08 x 114.48 um at a pitch of 141.120 um and
+a die of 773.226 x 163.620 um (aspect 4.73).
+
+Clocks and modes
+----------------
+
+``clk`` is the core clock, 1.0 GHz, and ``reg_clk`` the register clock,
+100 MHz and asynchronous to it. ``clk`` enters at the centre of the south
+edge and ``reg_clk`` on the east edge.
+
+Core clock
+~~~~~~~~~~
+
+The top's ``clk`` is built in parts that the flow joins by hand, because the
+tree builder alone balances the macros apart from the flops and centres its
+tree on the staging region (Eland-TC top-level physical design, Clock
+trees).
+
+- The main tree serves every clock gate and every ungated flop west of
+  ``u_subcore0`` except the banks' request registers. The tree builder makes
+  it from ``clk`` with BUFx24 only, a buffer every 25 um and clusters of at
+  most 30 um, as in the partition. Two buffers, about 50 ps, stand ahead of
+  it at the pin, so that the spine below reaches ``u_subcore3`` at the east
+  end its insertion delay ahead of the top's flops.
+- The partitions hang on a spine of BUFx24 that runs west and east from the
+  clock pin along the south strip, one buffer every 100 um. Each partition's
+  clock pin is fed from the nearest spine buffer through delay buffers and a
+  buffer beside the pin, so that its arrival plus the insertion delay of its
+  view (the mean of its ``min_clock_tree_path`` and ``max_clock_tree_path``
+  arcs) equals the mean arrival at the top's flops.
+- Each bank pair has a feed buffer in its pin channel, beside the banks'
+  clock pins. It is fed from the nearest main-tree net whose clock comes at
+  least 120 ps ahead of the flops' mean at SS, so that delay buffers can
+  bring the pair's request registers (chip enable, write enable, address) to
+  the flops' mean. Both banks hang on the feed buffer directly, and the
+  request registers on a small tree below a root of their own in the
+  channel, so the short paths from those registers into the banks see a
+  local clock at every corner, with the banks one root and one leaf ahead.
+  The write-data registers stay on the main tree behind their clock gates.
+  A bank's data pins need 50 ps of hold.
+- The ungated flops from ``u_subcore0`` eastward get trees of their own, one
+  for each strip they lie in (north, south and the east end), each with its
+  root at the centre of its flops. Each root is fed from the clock pin
+  through a relay buffer, which for the north strip stands in the partition
+  channel nearest the pin at the partitions' mid-height, and for the others
+  halfway from the pin to the root. No wire of a feed then runs more than
+  about half the die's height and width.
+
+Delay buffers on every feed bring the mean arrival of its sinks to the main
+tree's, set from the measured error at SS four times over.
+
+Inside the partition the tree builder makes one tree from ``clk``, with
+BUFx24 only, a buffer every 25 um and clusters of at most 30 um. Where it
+puts the ungated flops behind a chain of delay buffers to meet the gated
+ones, the flow bypasses buffers at the head of the chain while the ungated
+flops stay more than 15 ps late. Each SRAM clock pin gets a BUFx12f of its
+own, 3 um out from the macro's halo, fed from the same net as the nearest
+leaf buffer of the ungated tree, so that the pin sits at the depth of the
+flops around it.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ``eland_clock_gate``, which wraps the PDK cell
+ICGx1_ASAP7_75t_R and ORs the synchronized reset into its enable, so every
+gated flip-flop sees the reset. Its scan enable is ``scan_en``, so it passes
+the clock in shift. A gate whose enable still misses setup after repair gets
+its clock later through delay buffers, as far as the paths that its flops
+launch allow (Eland-TC top-level physical design, Clock trees).
+
+Register clock and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_clk`` has its own tree from its pin. Delay buffers at the pin bring its
+flops to the main tree's mean arrival, because in shift both clocks are
+pulsed together and ``reg_clk`` flops then exchange data with ``clk`` flops.
+
+Each reset pin goes only into a two-flop synchronizer in its own domain.
+Every flip-flop uses the synchronized reset synchronously, because ASAP7 has
+no scan flip-flop with an asynchronous reset. The partitions take the core
+reset one flop after the top's own logic, so they leave reset one cycle
+later.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``reg_clk``
+     - ``scan_en``
+     - Timed
+   * - Functional (``func``)
+     - 1.0 GHz
+     - 100 MHz, asynchronous
+     - 0
+     - every register path, the port budgets, crossings bounded to 7 ns
+   * - Scan shift (``shift``)
+     - 100 MHz
+     - 100 MHz, the same waveform
+     - 1
+     - the chains, with every port at half the period
+
+In shift every clock gate passes the clock, every SRAM chip enable is held
+off, and paths between the two clocks are timed as synchronous, hold
+included. The port budgets of both modes are in the integration document
+(Eland-TC integration, Port budgets).
+
+Power grid
+----------
+
+Bumps stand at a 50 um pitch over the whole block, in columns and rows
+centred on the die, in a VDD/VSS checkerboard. The nearest bumps of one rail
+are 71 um apart. Each 16 um pad lands on every M9 strap of its rail that
+lies under it. The 787.050 um die takes 16 columns of three bumps, where the
+773.226 um die of runs 11 and 13 took 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch of each rail
+     - Notes
+   * - M9 (vertical)
+     - bump mesh
+     - 2.0 um
+     - 6.0 um
+     - VSS 3 um from VDD, over the whole die
+   * - M8 (horizontal)
+     - bump mesh
+     - 2.0 um
+     - 6.0 um
+     - as M9
+   * - M7 (vertical)
+     - partitions and top
+     - 0.544 um
+     - 5.4 um
+     - over the partitions too, down to their M6 pins
+   * - M6 (horizontal)
+     - top cells
+     - 0.288 um
+     - 5.4 um
+     - cut at the partitions
+   * - M5 (vertical)
+     - top cells, banks
+     - 0.12 um
+     - 5.4 um, 2.7 um over banks
+     - the bank straps land on the banks' M4 rails
+   * - M1, M2
+     - cell rails
+     - 0.018 um
+     - 0.54 um
+     - follow the rows
+
+M8 and M9 allow at most 2 um of width, and straps of 1 um or more need 1 um
+of spacing, so a 2 um pair every 6 um is the densest mesh these layers take.
+With 0.4 ohm a square that is 1.2 ohm a square for each rail and direction.
+
+The partition's own grid has M1 and M2 rails, M5 straps of 0.12 um every
+2.7 um and M6 straps of 0.288 um every 5.4 um. The M6 straps run to the
+partition's edge and are its supply pins, which the top's M7 meets at every
+crossing. Over the SRAMs an M5 grid of 0.216 um straps every 1.35 um lands
+on their M4 supply rails. The core's M5 straps stop at that grid's halo,
+which is half the placement halo above and below the SRAMs, so that the
+rails at the halo's edge reach a strap every 2.7 um (Runs, Partition grid at
+the SRAM halo).
+
+Static IR drop must stay within 3% of the supply on each rail at 1.25 times
+the peak workload's power. Static drop is linear in the load, so that is
+2.4% at 1.0 times. The top takes 2.0% of it, from the bumps to the
+partitions' pins and the top's cells, and a partition takes 0.4%, from its
+pins to its cells and SRAMs. Each level's sign-off checks its own share at
+1.0 times. Run 14's partition reads VDD 0.22% and VSS 0.19%, and run 13's
+top from the bumps VDD 1.17% and VSS 1.73%, so both levels together read
+1.74% and 2.40% at 1.25 times. These are estimates, because the SRAMs'
+power rests on typical-only views.

@@ -1,197 +1,65 @@
 Eland-TC top-level physical design
 ==================================
 
-The top level ``eland_tc`` is a long, narrow block between the load-store unit
-to the north and the register file and scheduler to the south. From west to
-east it holds the staging region with its eight banks, the four sub-core
-partitions in a row, and a thin east end with the register port. Two strips
-run along the partitions: the issue trunk to the north and the result chain
-to the south. The partitions are hardened macros, and the top routes signals
-on M1 to M7 only. M8 and M9 carry power.
+The top level ``eland_tc`` is built around the partition's views. Its
+abstract sets the floorplan, so a new abstract moves the floorplan without
+edits, and its Liberty views time the partitions' pins at every stage. The
+top's own cells are placed in the staging region and in the two strips,
+taken through scan, the clock trees and routing, and finished into a GDS
+with the partitions' layouts merged in (30,113 cells at synthesis and
+43,004 routed in run 13). The plan that the flow builds, with the outline,
+the clock trees and the grid, is in the specification (Eland-TC
+specification, Floorplan, Clocks and modes, Power grid), and what a chip
+needs from the result is in the integration document (Eland-TC
+integration). Figures name the run that made them (Runs).
 
-This note derives the outline, describes the power grid and its early IR
-analysis, and then follows the back end from placement to the routed layout
-and the views that the top hands on. The floorplan numbers come from the
-partition's abstract, so a new abstract moves the floorplan without edits.
+Floorplan and pins
+------------------
 
-Floorplan
----------
+The floorplan script finds the banks by master and orders them by the bank
+index in their instance path, and the partitions by the index in
+``u_subcore<s>``, so it follows the netlist rather than fixed instance
+names. It places the pins in bus order on routing tracks and cuts the rows in
+a 2 um halo around every macro.
 
-Strips
-~~~~~~
-
-M7 is vertical in ASAP7, so no top signal can run east-west over a partition.
-Every east-west bus therefore runs on M4 and M6 in a strip beside the
-partitions, and each strip is sized so that its bits use at most 55% of the
-tracks that the power straps leave free.
-
-An M4 track is 0.048 um and an M6 track 0.064 um. The top's M6 straps are
-0.288 um wide with a VDD/VSS pair every 5.4 um, and each strap with its spacing
-covers six M6 tracks. One micron of strip height thus holds 20.83 M4 tracks
-and 13.40 free M6 tracks, 34.24 in all.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Strip
-     - Bits at the widest point
-     - Height at 55%
-     - Height taken
-   * - North
-     - 578: issue trunk 499 shared and 4 load strobes, core-side register bus 75
-     - 30.70 um
-     - 30.78 um (114 rows)
-   * - South
-     - 343: result chain 257, status 4, scan 64 for the partitions and 16 for the top, scan enable and reset 2
-     - 18.22 um
-     - 18.36 um (68 rows)
-
-The register bus counts request, write, address (8), write data (32), read
-data (32) and acknowledge. The south count takes the whole result chain and
-every scan chain at one cross-section, which bounds the widest point.
-
-The strips were first sized at 70%. The top's own logic stands in them as
-well, the result FIFO under ``u_subcore0`` above all, and once scan, the
-clock tree and hold repair had added their cells and pins, global routing
-overflowed on 17,700 edges at 70%, most of them in the south strip under
-``u_subcore0``.
-
-Outline
-~~~~~~~
-
-A staging bank (fakeram_256x128) is 16.72 x 84 um with all its pins on the
-left edge. Banks stand in facing pairs along the north edge, the west bank of
-each pair mirrored, so that both pin edges face a shared 12 um channel. A pair
-is 45.44 um wide. With a 2 um west margin, 2.5 um between pairs and 2.5 um
-before the first partition channel, the staging region is 193.76 um wide. The
-banks set its width, and the logic below them has about 190 x 60 um.
-
-The partition is 136.08 x 114.48 um. The partitions are placed at a pitch of
-141.120 um (a 5.040 um channel, on the 0.048 um M5 grid so that their edge
-pins land on tracks), and the east end is 15.018 um. The channels carry no
-bus, because the trunk and the result chain have their strips. Each
-partition keeps its issue pins on its north edge, facing the trunk, and its
-result, status, clock, reset and scan pins on its south edge, facing the
-result chain.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Value
-   * - Die
-     - 773.226 x 163.620 um (aspect 4.73)
-   * - Core
-     - 1.08 um inside the die, 598 rows
-   * - ``u_subcore0`` to ``u_subcore3``
-     - x = 198.768, 339.888, 481.008, 622.128 um, y = 18.360 um, R0
-   * - Banks 0 to 7
-     - pairs at x = 2.016, 49.920, 97.872, 145.824 um (west bank MY) with the east bank 28.704 um further, y = 78.528 um
-   * - Macro halo
-     - 2 um, where rows are cut
-
-The banks are found by master and ordered by the bank index in their instance
-path, and the partitions by the index in ``u_subcore<s>``.
-
-Pins
-~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Edge
-     - Layer
-   * - ``fill_*``
-     - north, over the banks
-     - M5
-   * - ``cmd_*``, ``res_*``
-     - south, under the staging region
-     - M5
-   * - ``clk``, ``rst_n``
-     - south, at the centre
-     - M5
-   * - ``reg_*``, ``reg_clk``, ``reg_rst_n``
-     - east
-     - M4
-   * - ``scan_*``
-     - south, between the staging region and the centre
-     - M5
-
-The scan pins were on the east edge at first. Nearly all of the top's 9,000
-flops lie in the staging region and under the first partition, so a chain
-of the top's own then started and ended 300 um or more from its pins, and the
-scan outputs missed the half period that the functional mode gives them.
-Beside the staging region the first and last flop of every chain lie within
-a few microns of their pins, and the partition chains still have a full
-cycle on their long leg (Scan chains of the partitions).
+The scan pins have moved twice. They were on the east edge at first (runs 5
+and 6). Nearly all of the top's 9,000 flops lie in the staging region and
+under the first partition, so a chain of the top's own then started and
+ended 300 um or more from its pins, and the scan outputs missed the half
+period that the functional mode then gave them. Runs 11 and 13 had the pins on the south
+edge between the staging region and the centre, where the first and last
+flop of every chain lay within a few microns of their pins. The functional
+constraints now leave the scan ports untimed for setup, since nothing is
+shifted in that mode, so their distance from the chains costs nothing there.
+The pins are therefore going back to the east edge beside the register
+port, and the long way to them is on the port nets, which have half the
+10 ns period in shift.
 
 Power grid
 ----------
 
-Bumps stand at a 50 um pitch over the whole block, 15 columns by 3 rows,
-centred on the die, in a VDD/VSS checkerboard (23 VDD, 22 VSS). The nearest
-bumps of one rail are 71 um apart. Each 16 um pad lands on every M9 strap of
-its rail that lies under it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Use
-     - Width
-     - Pitch of each rail
-     - Notes
-   * - M9 (vertical)
-     - bump mesh
-     - 2.0 um
-     - 6.0 um
-     - VSS 3 um from VDD, over the whole die
-   * - M8 (horizontal)
-     - bump mesh
-     - 2.0 um
-     - 6.0 um
-     - as M9
-   * - M7 (vertical)
-     - partitions and top
-     - 0.544 um
-     - 5.4 um
-     - over the partitions too, down to their M6 pins
-   * - M6 (horizontal)
-     - top cells
-     - 0.288 um
-     - 5.4 um
-     - cut at the partitions
-   * - M5 (vertical)
-     - top cells, banks
-     - 0.12 um
-     - 5.4 um, 2.7 um over banks
-     - the bank straps land on the banks' M4 rails
-   * - M1, M2
-     - cell rails
-     - 0.018 um
-     - 0.54 um
-     - follow the rows
-
-M8 and M9 allow at most 2 um of width, and straps of 1 um or more need 1 um of
-spacing, so a 2 um pair every 6 um is the densest mesh these layers take. With
-0.4 ohm a square that is 1.2 ohm a square for each rail and direction. The vias
+The grid follows the plan (Eland-TC specification, Power grid). The vias
 between M6 and M7 use a cut pitch of 0.078 um, because the default arrays
-leave the cuts 34 nm apart where the rules want 45 nm. Those between M8 and M9
-use 0.114 um, because the default arrays fail the layout's wire check on wide
-straps. M7 over a partition meets each of its M6 strap pins at every crossing.
+leave the cuts 34 nm apart where the rules want 45 nm. Those between M8 and
+M9 use 0.114 um, because the default arrays fail the layout's wire check on
+wide straps. M7 over a partition meets each of its M6 strap pins at every
+crossing, and M5 straps every 2.7 um over each bank land on its M4 rails.
+
+After the grid, ``flow/eland_tc/bumps.py`` writes the bump sites and, for
+the sign-off's IR check, feed points every 2 um along the M9 straps under
+each pad. The committed ``signoff/eland_tc.power.toml`` must hold the same
+points, which the ``power-sources`` step of ``make signoff`` checks.
 
 Early static IR
 ---------------
 
-The run below was made on the provisional 130 x 112 um abstract, before the
+Run 3 was made on the provisional 130 x 112 um abstract, before the
 partition's own views existed, and has not been repeated on the real
 outline.
 
-The budget is 3% of the supply on each rail at 1.25 times the peak workload's
-power, which is 2.4% at 1.0 times. The top takes 2.0% of that, from the bumps
-to the partitions' pins and the top's cells, and a partition takes 0.4%.
-The limit for the early run is thus 2.0% of 0.63 V (12.6 mV) at 1.0 times.
+The top's share of the IR budget is 2.0% at 1.0 times the peak workload's
+power (Eland-TC specification, Power grid), so the limit for the early run is
+2.0% of 0.63 V (12.6 mV).
 
 The run uses the floorplan and the grid with no placed cells. M8 and M9 get
 8.4e-3 and 8.9e-3 per micron for the solver, because the platform gives them
@@ -302,34 +170,32 @@ scan enable are left out, and the scan stage buffers the enable itself.
 Scan chains of the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When the scan pins sat on the east edge, ``u_subcore0`` lay about 540 um to
-the west. Its scan outputs took about 450 ps of buffered wire to reach the
-pins, against the 470 ps that the functional mode's half-period budget leaves
-after the partition's own clock-to-output, and missed by up to 168 ps. The
-outputs of ``u_subcore1`` missed by up to 4 ps, and the inputs of
-``u_subcore0`` met by only 11 ps.
+When the scan pins sat on the east edge in run 5, ``u_subcore0`` lay about
+540 um to the west. Its scan outputs took about 450 ps of buffered wire to
+reach the pins, against the 470 ps that the functional mode's half-period
+budget leaves after the partition's own clock-to-output, and missed by up to
+168 ps. The outputs of ``u_subcore1`` missed by up to 4 ps, and the inputs
+of ``u_subcore0`` met by only 11 ps.
 
 Every partition chain is therefore registered once on its way in and once on
 its way out (``subcore_scan_in`` and ``scan_out_stage`` in ``eland_tc``). The
 pin side of each leg now holds only the wire to that register, and the long
 side has a full cycle. A tester sees every partition chain two bits longer
-than the partition's own chain. The 64 registers pass the chain's data in shift
-mode as they are, so they must be left out of the top's own chains when those
-are stitched. We kept the ports timed in the functional mode, because the
-limits allow at most half the period there and an untimed output needs a
-written exception that the registers make unnecessary.
+than the partition's own chain. The 64 registers pass the chain's data in
+shift mode as they are, so they must be left out of the top's own chains when
+those are stitched. The registers stay with the pins back on the east edge,
+and the functional constraints now time only hold on the scan ports.
 
 Engine paths
 ~~~~~~~~~~~~
 
-The worst register paths all ran through the staging engine's bank
-arbitration. The banks of the B
-slot were decoded from its pointer, the A and scale fetchers picked slots
-around them, the scale fetcher then compared its bank with the A fetcher's
-pick, and only then were the bank addresses and chip enables formed. The A
-slot and scale word pointers, which advance when a row pair or block is
-complete, hung off the end of the same chain. The RTL now works from state
-that is decoded ahead:
+In run 5 the worst register paths all ran through the staging engine's bank
+arbitration. The banks of the B slot were decoded from its pointer, the A and
+scale fetchers picked slots around them, the scale fetcher then compared its
+bank with the A fetcher's pick, and only then were the bank addresses and chip
+enables formed. The A slot and scale word pointers, which advance when a row
+pair or block is complete, hung off the end of the same chain. The RTL now
+works from state that is decoded ahead:
 
 - The B slot's banks are held one-hot in ``b_mask``, loaded from the pointer's
   next value.
@@ -356,12 +222,12 @@ Results
 .. list-table::
    :header-rows: 1
 
-   * - RTL
+   * - RTL (run)
      - Setup WNS
      - Setup TNS
      - Worst setup path
      - Hold WNS
-   * - First placement
+   * - First placement (5)
      - -167.8 ps
      - -1,065.9 ps
      - ``u_subcore0`` scan output to ``scan_out[3]``
@@ -371,7 +237,7 @@ Results
      -
      - bank chip enable of bank 7 (bank address in the earlier run)
      -
-   * - Scan registers and engine changes
+   * - Scan registers and engine changes (6)
      - +60.7 ps
      - 0
      - ``cmd_valid`` to the ``cmd_ready`` register
@@ -382,14 +248,14 @@ Results
      - a bank address register
      -
 
-The scan pins now have 116 ps (output) and 173 ps (input) to spare, and the
-register legs to and from the partitions about 450 ps. The hold misses are the
-``fill_data`` pins into the fill buffer, which have a minimum input delay of
-0 ps, and are left to hold repair after the clock tree.
+In run 6 the scan pins had 116 ps (output) and 173 ps (input) to spare, and
+the register legs to and from the partitions about 450 ps. The hold misses are
+the ``fill_data`` pins into the fill buffer, which have a minimum input delay
+of 0 ps, and are left to hold repair after the clock tree.
 
-Synthesis gives 30,102 cells (9,023 flops) and placement 34,044, taps aside.
-The changes added 745 cells to synthesis, 121 of them flops, and the 64 scan
-registers are most of those.
+Synthesis gave 30,102 cells (9,023 flops) and placement 34,044 in run 6, taps
+aside. The changes added 745 cells to synthesis, 121 of them flops, and the 64
+scan registers are most of those.
 
 Scan chains of the top
 ----------------------
@@ -401,14 +267,15 @@ shift through their D pins and stay out of the top's chains. They are found
 by their D net, which comes from ``scan_in[0]`` to ``scan_in[31]`` or from a
 partition's ``scan_out`` pin.
 
-The other 8,959 flops form ten chains from ``scan_in[32]`` to
+The other flops (8,959 in run 13) form ten chains from ``scan_in[32]`` to
 ``scan_out[32]`` and so on up to 41. The flops are sorted from west to east
-and cut into ten bands, and each band is walked in serpentine strips of
-2.16 um, west half northward and east half southward, with the flops behind
-one clock gate kept together. The scan ports are timed at half the core
-period in the functional mode, and the SI checks of SDFH stay timed there,
-so every chain begins and ends on the flop nearest to its pins. The long
-way out to the band is then a register path with the whole period.
+and cut into ten bands, and each band is walked in serpentine strips of 2.16
+um, west half northward and east half southward, with the flops behind one
+clock gate kept together. Each chain begins and ends on the flops of its own
+band that are nearest its pins, and the long way to the pins is on the port
+nets, which are false for setup in the functional mode and have half the shift
+period in shift. A first flop at the pins would put that wire on a scan input
+path instead, which the flow times at the core period with the enable free.
 
 Synthesis renames the flops, so synchronizers are found by their structure:
 a first stage takes data from the other clock or from a reset pin, and all
@@ -419,13 +286,13 @@ which does no harm. The 62 flops on ``reg_clk`` go into the middle of the
 last chain, behind a DLLx1 lockup latch on the launching flop's clock at
 each change of clock, so that every scan port stays on ``clk``.
 
-The scan enable reaches the flops through 16 trunk and 256 leaf buffers
-placed at the centres of clusters found by recursive bisection, as in the
-partition. The chain list, ``scan_chains.tsv`` in the build folder, gives
-each chain by its port index with the flop order from ``scan_in`` and the
-parity at each SI. ``make check-scan-top`` traces the routed chains against
-the list, tests the synchronizer rule on made-up chains, and must reject
-the placed database, which has no chains.
+The scan enable reaches the flops through 16 trunk and 256 leaf buffers (run
+11) placed at the centres of clusters found by recursive bisection, as in the
+partition. The chain list, ``scan_chains.tsv`` in the build folder, gives each
+chain by its port index with the flop order from ``scan_in`` and the parity at
+each SI. ``make check-scan-top`` traces the routed chains against the list,
+tests the synchronizer rule on made-up chains, and must reject the placed
+database, which has no chains.
 
 ``make scan-shift-top`` shifts a random stream through every chain at the
 top's pins, with the partitions simulated from their own netlist, and checks
@@ -440,7 +307,7 @@ cut chain and a missing partition netlist.
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chains (run 13)
      - Flops
      - Lockup latches
      - Synchronizer pairs
@@ -452,40 +319,52 @@ cut chain and a missing partition netlist.
 Clock trees
 -----------
 
-The tree builder, left to itself, made a tree of 790 ps at SS with 441 ps
-of skew. It put the partitions and the banks on a macro tree that it
-balanced against the flops with long chains of delay buffers, and its
-register tree, centred on the staging region where nearly all flops are,
-reached the few ungated flops east of it 150 to 200 ps late. The flow
-therefore builds three parts and joins them by hand:
+In run 11 the tree builder, left to itself, made a tree of 790 ps at SS
+with 441 ps of skew. It put the partitions and the banks on a macro tree
+that it balanced against the flops with long chains of delay buffers, and
+its register tree, centred on the staging region where nearly all flops
+are, reached the few ungated flops east of it 150 to 200 ps late. The flow
+therefore builds the main tree, the east trees, the partitions' spine and
+the bank pairs' feeds as separate parts and joins them by hand (Eland-TC
+specification, Clocks and modes). The east trees and the pairs' registers
+are built in the same tree build as the main tree, each under a temporary
+clock on its root buffer, and their roots are fed once every tree stands.
 
-- The main tree, for every flop west of ``u_subcore0`` and every clock gate,
-  is built by the tool from ``clk`` with BUFx24 only, as in the partition.
-  Two buffers stand ahead of it at the pin.
-- The ungated flops from ``u_subcore0`` eastward get a tree of their own,
-  built in the same run under a temporary clock on its root buffer. Its
-  root is then fed from the clock pin through delay buffers that bring its
-  mean arrival to the main tree's.
-- A spine of BUFx24 runs along the south strip from the clock pin, one
-  buffer every 100 um. Each partition's clock pin is fed from the nearest
-  spine buffer through delay buffers and a buffer beside the pin, so that
-  its arrival plus the insertion delay of its view (the mean of its
-  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, 237.6 ps at SS)
-  equals the top's mean.
-- Each bank is fed the same way from the nearest main-tree net that runs
-  well ahead of the flops, and is clocked 50 ps before them, because its
-  data pins need 50 ps of hold at every corner. Hung on a leaf's parent net
-  instead, a bank came 100 ps late behind the wire from that net's driver,
-  and its data pins took hold buffers that then broke setup. At the flops'
-  own arrival the banks took about 1,500 hold buffers.
+A partition's view gives the insertion delay from its pin to its flops as
+its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, whose mean was
+237.6 ps at SS, so its pin must see the clock that much ahead of the top's
+flops. The delay buffers of every feed are set from the measured error at
+SS, four times over.
 
-The delay buffers are set from the measured error at SS, four times over.
-``reg_clk`` has its own tree from its pin. A clock gate's own clock comes
-one subtree ahead of its flops, about 150 ps, while a port's budget counts
-from the flops' mean arrival, so the command queue's gates, whose enables
-come from ``cmd_valid``, missed setup by about 25 ps. A gate whose enable
-misses setup gets its clock later through delay buffers, as far as the
-paths from its flops allow.
+The banks have had three feeds. Hung on a leaf's parent net, a bank came
+100 ps late behind the wire from that net's driver, and its data pins took
+hold buffers that then broke setup. At the flops' own arrival the banks took
+about 1,500 hold buffers, because their data pins need 50 ps of hold at
+every corner. Runs 11 and 13 therefore fed each bank through a buffer of its
+own from the nearest main-tree net that ran well ahead of the flops, and
+clocked it 50 ps before them. In run 13 those feeds ended in buffers driving
+40 fF and 25 fF of wire, which does not speed up at FF as the cells do, so
+there bank 0 was clocked 69 ps after the flop that launched its address and
+missed hold by 34.3 ps. Each pair now has one feed buffer in its channel,
+with both banks on it and the pair's request registers (chip enable, write
+enable, address) on a small tree below a root of their own, so the banks
+are one root and one leaf ahead of them. The write-data registers stay on
+the main tree behind their gates. In a first trial they shared the pair's
+root, the tree builder balanced the request registers against them, and
+the pair came 70 to 90 ps after the flops' mean, too late for hold from the
+fill buffer.
+
+Run 13 had one east tree for both strips. Its branch buffers over the
+partitions were legalized into the south strip, and leaves 60 to 90 um from
+their flops gave up to 107 ps of clock slew at TT against 60 ps. Each strip
+now has a tree of its own, rooted at the centre of its flops.
+
+A clock gate's own clock comes one subtree ahead of its flops, about 150 ps,
+while a port's budget counts from the flops' mean arrival, so the command
+queue's gates, whose enables come from ``cmd_valid``, missed setup by about
+25 ps. Such a gate gets its clock later through delay buffers, as far as the
+paths from its flops allow. ``reg_clk`` has its own tree from its pin, with
+delay buffers there that bring its flops to the main tree's mean arrival.
 
 After the tree the constraints are read again with ``clock_tree_built``
 set, so that the port budgets count from the mean arrival. Setup is
@@ -493,16 +372,27 @@ repaired, then hold with the HB delay cells freed and a 10 ps margin,
 because flat timing reads a partition's hold 4 to 6 ps worse than its view
 does, then slew and load, then hold once more.
 
+A second session then reads the shift constraints alone, with every clock
+gate's enable made don't-care so that OpenSTA passes the clock through the
+gates, and repairs hold there with a 5 ps margin (a 20 ps margin took 8,049
+buffers on scan hops in a trial). In shift the tester pulses ``clk`` and
+``reg_clk`` with one waveform, so the path from ``core_rdata`` into
+``reg_rdata`` has a hold check, which the functional constraints leave out
+as a crossing. The tree stage's repair never saw it, and run 13 missed it
+by 56 ps at FF. The two sessions are kept apart because OpenSTA keeps every
+constraint read in a session.
+
 Routing and finishing
 ---------------------
 
-Signals are routed on M2 to M7. M1 holds the cell pins and rails only, and
-M8 and M9 carry power. Global routing stops on any overflow and writes its
+Signals are routed on M2 to M7. M1 holds the cell pins and rails only, and M8
+and M9 carry power. Global routing stops on any overflow and writes its
 congestion report. The strips carry every east-west bus, so M4 to M7 are
 derated by only 5% and M2 and M3 by 20%. Slew, setup (with a 10 ps margin) and
 hold are repaired again on the global-route parasitics before detailed
-routing. ASAP7 carries no antenna rules, so the antenna check reports
-nothing.
+routing, and then slew and load once more with a 20% margin, because in run 13
+a delay cell drove a long bank wire at 0.44 ns against 0.32 ns. ASAP7 carries
+no antenna rules, so the antenna check reports nothing.
 
 Finishing places plain fill in every Vt, writes ``final.odb`` and
 ``final.def`` before extraction, extracts with the kit's one rule set into
@@ -516,27 +406,13 @@ layout and stay empty.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File in the build folder
-     - Written from
-   * - Abstract
-     - ``eland_tc.lef``
-     - ``write_abstract_lef`` on ``final.odb``
-   * - Timing, one session a corner
-     - ``eland_tc_ss.lib``, ``eland_tc_tt.lib``, ``eland_tc_ff.lib``
-     - ``write_timing_model``, the functional constraints without ``set_driving_cell``, the extracted SPEF
-   * - Netlist
-     - ``eland_tc.v``
-     - ``final.odb`` without fill and taps
-   * - Parasitics
-     - ``parasitics/eland_tc.spef``
-     - the finishing stage
-   * - Constraints
-     - ``eland_tc.sdc``
-     - the functional constraints as read on the layout, written by ``write_sdc``
+The views are written from ``final.odb`` and the extracted SPEF, one
+session a corner, because with several corners loaded every model takes
+the slow corner's clock-to-output, which hides hold misses at the next
+level. The timing models are written from the functional constraints
+without ``set_driving_cell``, since ``write_timing_model`` would count the
+clock driver into every arc. The files and their use are listed in the
+integration document (Eland-TC integration, Hand-off files).
 
 The targets are ``scan-top``, ``cts-top``, ``global-route-top``,
 ``route-top``, ``finish-top``, ``gds-top``, ``views-top`` and
@@ -550,11 +426,11 @@ pointing at a folder of its own writes stand-ins from a partition database
 Back-end results
 ~~~~~~~~~~~~~~~~
 
-The run below used the partition's views of its own routed run, read from
-its build folder, and the floorplan with strips at 55%. Slacks are in ps,
-at SS and FF, with the functional constraints and the scan enable free, on
-placement estimates up to the clock tree and on global-route parasitics
-after it. Cells are the top's own, taps and fill aside.
+Run 11 used the partition's views of its own routed run, read from its build
+folder, and the floorplan with strips at 55%. Slacks are in ps, at SS and FF,
+with the functional constraints and the scan enable free, on placement
+estimates up to the clock tree and on global-route parasitics after it. Cells
+are the top's own, taps and fill aside.
 
 .. list-table::
    :header-rows: 1
@@ -629,24 +505,14 @@ buffers and the clock stage ends at -4.4 ps.
 Open points
 -----------
 
-- The top is routed, finished and through a whole sign-off run (run 13).
-  It misses setup by 153.4 ps at SS on the fill unit's write data into the
-  banks.
-  The write-slot select fans out to every bank's write-data mux through
-  three levels of buffers, and hold repair adds delay cells for the banks'
-  50 ps of hold on the same paths. A register stage beside each bank pair is
-  the RTL change these paths call for.
-- Bank 0's address pins miss hold by 34.3 ps at FF. The bank clock feeds end
-  in buffers driving long wires, which set the bank 50 ps ahead at SS but
-  69 ps behind the launching flops at FF.
-- The top's flops spread over 172 ps at SS after routing (105 ps after the
-  tree), and port registers stand up to 55.5 ps from the mean against 50.
-- The shift hold from ``core_rdata`` (``clk``) into ``reg_rdata``
-  (``reg_clk``) misses by up to 56 ps at FF, since the two trees meet only in
-  their means.
+The misses of the top's last sign-off run (run 13), and the changes made
+for them that are not yet built, are listed in the integration document
+(Eland-TC integration, Known limits). Two points belong to this level
+alone.
+
 - The early IR run and the current map still use the provisional 130 x 112
-  um partition.
-- Synthesis of the full RTL gives 30,102 standard cells (9,023 flops), just
-  over the 30,000 planned in the limits, which the size check allows to grow
-  by half. Most of the flops are data buffers: the result FIFO, the fill
-  buffer, the command queue, the scale buffer and the trunk.
+  um partition (run 3).
+- Synthesis of the full RTL gave 30,102 standard cells (9,023 flops) in run
+  6, just over the 30,000 planned in the limits, which the size check allows
+  to grow by half. Most of the flops are data buffers: the result FIFO, the
+  fill buffer, the command queue, the scale buffer and the trunk.

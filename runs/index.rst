@@ -1,10 +1,10 @@
 Runs
 ====
 
-One row per flow run that decided something. Slacks are at SS with 5% OCV
-and 30 ps setup uncertainty, ideal clocks before the clock tree. Figures that
-rest on the typical-only SRAM views (fakeram_256x128, fakeregfile_128x64) are
-estimates.
+Each row of the table is a flow run that decided something. Slacks are at SS
+with 5% OCV and 30 ps setup uncertainty, ideal clocks before the clock tree.
+Figures that rest on the typical-only SRAM views (fakeram_256x128,
+fakeregfile_128x64) are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -177,12 +177,12 @@ the dot-product unit's alignment and carry-save stage::
     Startpoint: g_unit[1].u_dpu/s1_fp4_shift[0]$_DFF_P_
     Endpoint: g_unit[1].u_dpu/s2_sum[54]$_DFF_P_
 
-The unit was then split into more stages (the final RTL has six: select,
-decode and multiply; window shift and carry-save tree; 68-bit add; magnitude
-and leading zeros; normalize and round decision; increment), which moved the
-accumulator write to 11 cycles after issue. Run 2 placed an intermediate
-version of that RTL with 1.8 ps to spare. The final partition RTL has not been
-placed at ``DOT_LENGTH`` 8.
+The unit was then split into more stages, which moved the accumulator write to
+11 cycles after issue. The final RTL has six: select, decode and multiply,
+then window shift and carry-save tree, the 68-bit add, magnitude and leading
+zeros, normalize and round decision, and the increment. Run 2 placed an
+intermediate version of that RTL with 1.8 ps to spare. The final partition RTL
+has not been placed at ``DOT_LENGTH`` 8.
 
 Early static IR of the top grid
 -------------------------------
@@ -252,12 +252,12 @@ The partitions' scan chains reached the east edge through 540 um of wire
 inside the 500 ps half-period that the functional mode allows. Each partition
 chain now passes one top register on the way in and one on the way out. The
 engine's bank arbitration was rebuilt from one-hot state decoded a cycle
-earlier (``doc/top_physical.rst``, Engine paths). Run 6 meets with 60.7 ps to
-spare. Hold misses by 14.3 ps on the ``fill_data`` inputs, whose minimum input
-delay is zero, and is left to hold repair after the clock tree. The top was
-placed against a provisional partition abstract of 130 x 112 um. The real
-partition is 157.68 x 114.48 um, so the top's outline grows by about 110 um
-once the partition's views replace the abstract.
+earlier (Eland-TC top-level physical design, Engine paths). Run 6 meets with
+60.7 ps to spare. Hold misses by 14.3 ps on the ``fill_data`` inputs, whose
+minimum input delay is zero, and is left to hold repair after the clock tree.
+The top was placed against a provisional partition abstract of 130 x 112 um.
+The real partition is 157.68 x 114.48 um, so the top's outline grows by about
+110 um once the partition's views replace the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -306,20 +306,20 @@ It failed these, all now in ``signoff/pending``::
 
 The workload's power in the partition is 51.4 mW, SRAM adders included. The
 drop map below (VDD above VSS, 1 um bins, blue to red over 0 to 6.42 mV) shows
-where it goes: the accumulator SRAMs' supply points and the SRAM clock
-buffers on the block's east side, which sit under the same few M5 straps. The
-rest of the partition stays under about 2 mV. The fix is denser M5 straps over
-and beside the accumulator block and the clock buffers spread along it. The
-sdc check also bound the functional scan ports to the 600 ps budget, because
-the first matching port entry binds; the scan entry now comes first, and the
-early run passes it. DRC and the rtl check passed. The partition's own mutant
-draw caught 25 of 30 against 26: a lost reset of ``result_valid``, which the
-top never reads, and two infinity paths of unit 2 that no case reaches through
-an accumulate of infinity survived. The record check failed for want of a
+where it goes: the accumulator SRAMs' supply points and the SRAM clock buffers
+on the block's east side, which sit under the same few M5 straps. The rest of
+the partition stays under about 2 mV. The fix is denser M5 straps over and
+beside the accumulator block and the clock buffers spread along it. The sdc
+check also bound the functional scan ports to the 600 ps budget, because the
+first matching port entry binds. The scan entry now comes first, and the early
+run passes it. DRC and the rtl check passed. The partition's own mutant draw
+caught 25 of 30 against 26: a lost reset of ``result_valid``, which the top
+never reads, and two infinity paths of unit 2 that no case reaches through an
+accumulate of infinity survived. The record check failed for want of a
 ``runs/signoff.csv``, since the run was not made with ``--record``. Gate-level
 runs failed at cycle 1, because the bench took a result beat before the first
-reset had acted; the bench now waits for it, and gate-level simulation has
-not been run again.
+reset had acted. The bench now waits for it, and gate-level simulation has not
+been run again.
 
 .. list-table::
    :header-rows: 1
@@ -560,13 +560,13 @@ and SDC. It failed these, now in ``signoff/pending``::
     fail unread_input: 24 unread inputs not listed under [[allow]]: reg_wdata[10], ...
     fail unlisted/func: 53 crossings with no [[crossing]] entry
 
-Synthesis had split the top's ports into single bits, so the gate-level
-runs, and with them power and IR, could not start; the top's IR with the
-partitions' own power is therefore still unmeasured. Synthesis now keeps
-bus ports, and the top has not been rebuilt since. The unread inputs are
-bits 31 to 8 of ``reg_wdata``, which no register uses; the interface now
-says so and the configuration allows them. The crossings need register
-names that survive the top's flat synthesis before they can be listed.
+Synthesis had split the top's ports into single bits, so the gate-level runs,
+and with them power and IR, could not start, and the top's IR with the
+partitions' own power is therefore still unmeasured. Synthesis now keeps bus
+ports, and the top has not been rebuilt since. The unread inputs are bits 31
+to 8 of ``reg_wdata``, which no register uses. The interface now says so and
+the configuration allows them. The crossings need register names that survive
+the top's flat synthesis before they can be listed.
 
 Flat timing of the whole block (``scripts/flat_timing.sh`` on run 11's
 netlist and SPEF and run 10's) read much worse setup than the top's own
@@ -804,16 +804,15 @@ The top's DRC failed on one rule that stock blocks never break::
     fail rule/M4.W.3: 2042 of 'M4 vertical width may not be an even integer
       multiple of its minimum width' at (693.76, 83.06) in eland_tc ...
 
-Every marker sits inside a partition, on an M4 pad of 0.072 x 0.096 um
-that the partition's SRAM grid puts under each M4 to M5 via on an SRAM's
-supply pin (for example (693.476, 82.632), which lies on an M4 supply pin
-of u_subcore3's accumulator SRAM 1, 6.912 um above its edge). In the
-partition's own
-DRC the SRAM's LEF pin is drawn and the pad merges into it. The top's DRC
-draws nothing for an SRAM inside a hardened partition, neither layout nor
-pins, so the pads stand alone. This is a limit of the sign-off command at
-a hierarchy with black-box SRAMs, listed as such in ``signoff/pending``;
-the partition's own DRC covers these shapes. It samples 36 of run 14's 168
+Every marker sits inside a partition, on an M4 pad of 0.072 x 0.096 um that
+the partition's SRAM grid puts under each M4 to M5 via on an SRAM's supply pin
+(for example (693.476, 82.632), which lies on an M4 supply pin of u_subcore3's
+accumulator SRAM 1, 6.912 um above its edge). In the partition's own DRC the
+SRAM's LEF pin is drawn and the pad merges into it. The top's DRC draws
+nothing for an SRAM inside a hardened partition, neither layout nor pins, so
+the pads stand alone. This is a limit of the sign-off command at a hierarchy
+with black-box SRAMs, listed as such in ``signoff/pending``, and the
+partition's own DRC covers these shapes. It samples 36 of run 14's 168
 windows, and a second draw (``--only drc --seed 7``) passed as well.
 
 The gate-level runs failed every test at 1 ns on the accumulator's pipeline
@@ -829,9 +828,9 @@ been seen. With that RTL, the gate-level check alone on run 13's netlists
 passes all 22 items.
 
 The scan shift passed through all 42 chains at the top's pins (579 to 896
-stages), the four-state simulation passed, and the targets script passed
-on the placed top (SLVT 0.0% of 37,526 cells, channels 5.04 um; the routed
-top has 1.3% SLVT by its area report).
+stages), the four-state simulation passed, and the targets script passed on
+the placed top (SLVT 0.0% of 37,526 cells and channels of 5.04 um, while the
+routed top has 1.3% SLVT by its area report).
 
 .. image:: top_route.png
 
