@@ -1184,6 +1184,7 @@ module eland_tc_tb;
     int first_wait;
     logic [287:0] waiting_beat;
     phase_t saved_phase;
+    logic [7:0] short_tag;
 
     load_case("gemm_fp8", "", long_phase);
     load_case("small_gemm", "", small_phase);
@@ -1370,6 +1371,43 @@ module eland_tc_tb;
     run_phase(small_phase, "small_gemm after the core resets");
     check_final_semaphores("small_gemm after the core resets");
     check_final_error("small_gemm after the core resets");
+
+    // Short core resets in mid-STORE, with res_ready high, so that READs are
+    // in flight. The reset clears the result FIFO and the STORE, so res_valid
+    // must stay low from the fifth clk edge until a new STORE is sent.
+    final_accumulators(small_phase);
+    short_tag = 8'hA0;
+    for (int length = 1; length <= 5; length++) begin
+      longint quiet_until;
+      short_tag = free_tag(short_tag + 8'd1);
+      expect_store(short_tag);
+      send_one_command(make_command(OPCODE_STORE, short_tag));
+      while (beats_of_tag[short_tag] < 37 + 83 * length) @(negedge clk);
+      rst_n = 1'b0;
+      fork
+        begin
+          repeat (length) @(negedge clk);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (4) @(posedge clk);
+          @(negedge clk);
+          expected_beats.delete();
+        end
+      join
+      quiet_until = now_cycle() + 48;
+      while (now_cycle() < quiet_until) begin
+        @(posedge clk);
+        if (res_valid !== 1'b0)
+          error($sformatf("res_valid %b after a %0d-cycle core reset in mid-STORE", res_valid, length));
+      end
+      note($sformatf("%0d-cycle core reset after %0d beats of a STORE", length, beats_of_tag[short_tag]));
+    end
+    short_tag = free_tag(short_tag + 8'd1);
+    expect_store(short_tag);
+    send_one_command(make_command(OPCODE_STORE, short_tag));
+    wait_results("STORE after the short core resets");
+    wait_idle("STORE after the short core resets");
 
     // A PREEMPT with nothing running saves the accumulators, and a core reset in
     // mid-reload stops the reload. Every value is then either the saved one or
