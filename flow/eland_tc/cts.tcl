@@ -170,6 +170,30 @@ dict for {strip root} $east_roots {
     lappend east_feeds [list $relay $clock_net [dict get $east_groups $strip] 0.0 0]
 }
 
+# The builder balanced each bank's write-data gate with a chain of delay
+# buffers. At FF that left the write-data flops 80 ps after the fill
+# buffer's flops, and the hold cells on the select's output then cost the
+# fill path 54 ps of setup at SS in a trial. The chain ahead of each gate is
+# taken out, and the banks are clocked earlier to keep their data pins' hold.
+set bypassed 0
+foreach gate [$block getInsts] {
+    if {![regexp {^g_bank\\?\[[0-9]\\?\]\.u_bank\.u_wdata\.u_gate} [$gate getName]]} continue
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    while {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+        set delay [$driver getInst]
+        set input [[$delay findITerm A] getNet]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+        $clock_pin connect $input
+        set net $input
+        incr bypassed
+    }
+}
+puts "cts: $bypassed delay buffers taken out ahead of the bank write-data gates"
+
 set ::clock_tree_built 1
 read_sdc constraints/eland_tc.func.sdc
 estimate_parasitics -placement
@@ -258,11 +282,12 @@ foreach iterm $partition_clock_pins {
 # Each bank pair is fed through a buffer in its channel, beside the banks'
 # clock pins, from the nearest net of the main tree whose clock comes early
 # enough for the delay buffers to bring the pair's request registers to the
-# flops' mean arrival. The banks hang on that buffer directly, so they are
-# clocked ahead of their request registers by the pair's root and its
-# leaves, and ahead of the write data by about as much as before, when they
-# were fed 50 ps ahead of the main tree.
-set pair_lead 120.0
+# flops' mean arrival. The banks hang on that buffer directly, and the
+# pair's root behind three delay buffers, so the banks are clocked about
+# 125 ps ahead of their request registers and about 20 ps ahead of the
+# write data, whose gates lost their balancing chains above.
+set pair_lead 200.0
+set pair_root_delays 3
 proc ungated {inst} {
     set net [[$inst findITerm A] getNet]
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -305,7 +330,12 @@ dict for {pair root} $pair_roots {
     foreach iterm $bank_pins {
         $iterm connect $pair_net
     }
-    [$root findITerm A] connect $pair_net
+    set input $pair_net
+    lassign [$root getLocation] root_x_pair root_y_pair
+    for {set k 0} {$k < $pair_root_delays} {incr k} {
+        set input [[[add_buffer bank_pair_root_${pair}_delay_$k $root_x_pair $root_y_pair $input] findITerm Y] getNet]
+    }
+    [$root findITerm A] connect $input
     set register_pins [lmap iterm [dict get $register_clock_pins $pair] {
         expr {[string match SDFH* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
     }]
