@@ -23,6 +23,9 @@ $(SUBCORE)/route.inputs: FORCE
 $(SUBCORE)/eco.inputs: FORCE
 	$(call content_stamp,$(BACKEND_COMMON) $(SUBCORE_FLOW)/eco.tcl $(SUBCORE_SDC))
 
+$(SUBCORE)/eco_setup.inputs: FORCE
+	$(call content_stamp,$(BACKEND_COMMON) $(SUBCORE_FLOW)/eco_setup.tcl $(SUBCORE_SDC))
+
 $(SUBCORE)/finish.inputs: FORCE
 	$(call content_stamp,$(BACKEND_COMMON) $(SUBCORE_FLOW)/finish.tcl $(SUBCORE_SDC))
 
@@ -50,7 +53,13 @@ $(SUBCORE)/eco.odb: $(SUBCORE)/route.odb $(SUBCORE)/eco.inputs
 	@grep -E '^eco:' $(SUBCORE)/eco.log
 	@head -4 $(SUBCORE)/eco_before_timing.rpt
 
-$(SUBCORE)/final.odb: $(SUBCORE)/eco.odb $(SUBCORE)/finish.inputs
+# Vt swaps for what the hold ECO's new route took from setup
+$(SUBCORE)/eco_setup.odb: $(SUBCORE)/eco.odb $(SUBCORE)/eco_setup.inputs
+	$(call logged,env $(SUBCORE_ENV) $(OPENROAD) -exit -threads $(BACKEND_THREADS) $(SUBCORE_FLOW)/eco_setup.tcl,$(SUBCORE)/eco_setup.log)
+	@grep -E '^eco_setup:' $(SUBCORE)/eco_setup.log
+	@head -4 $(SUBCORE)/eco_setup_timing.rpt
+
+$(SUBCORE)/final.odb: $(SUBCORE)/eco_setup.odb $(SUBCORE)/finish.inputs
 	$(call logged,env $(SUBCORE_ENV) $(OPENROAD) -exit -threads $(BACKEND_THREADS) $(SUBCORE_FLOW)/finish.tcl,$(SUBCORE)/finish.log)
 	@head -4 $(SUBCORE)/final_timing.rpt
 

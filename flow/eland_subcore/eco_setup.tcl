@@ -1,0 +1,32 @@
+# eland_subcore setup ECO after the hold ECO's new route: Vt swaps in place
+source flow/common/platform.tcl
+source flow/eland_subcore/config.tcl
+source flow/eland_subcore/backend.tcl
+set build_dir $::env(BUILD_DIR)
+
+set ::clock_tree_built 1
+open_stage $build_dir/eco.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::asap7_dir/rcx_patterns.rules
+write_spef $build_dir/eco_setup_before.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco_setup_before.spef
+}
+report_corner_timing $build_dir/eco_setup_before_timing.rpt {slow fast}
+
+# The hold ECO's new route moves setup as well: in run 15 it went from
+# +10.7 ps before it to -4.4 ps after. Vt swaps keep every footprint and
+# pin, so the new wires stay, and the swaps run inside an incremental
+# global route for the router's database callback (see eco.tcl).
+if {[sta::worst_slack -max] < 10} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 10 -sequence vt_swap -max_utilization 85
+    global_route -end_incremental
+    puts "eco_setup: Vt swaps done, routing unchanged"
+} else {
+    puts "eco_setup: setup met, nothing changed"
+}
+
+report_corner_timing $build_dir/eco_setup_timing.rpt {slow fast}
+write_db $build_dir/eco_setup.odb
