@@ -18,10 +18,13 @@ report_corner_timing $build_dir/eco_setup_before_timing.rpt {slow fast}
 # The hold ECO's new route moves setup as well: in run 15 it went from
 # +10.7 ps before it to -4.4 ps after. Vt swaps keep every footprint and
 # pin, so the new wires stay, and the swaps run inside an incremental
-# global route for the router's database callback (see eco.tcl).
-if {[sta::worst_slack -max] < 10} {
+# global route for the router's database callback (see eco.tcl). The
+# margin is 25 ps because finishing, one mode at a time, read the input
+# budget of issue_a_format 13 ps tighter than this session (+8.6 here,
+# -4.4 there), through the mean clock arrival that the budgets count from.
+if {[sta::worst_slack -max] < 25} {
     global_route -start_incremental
-    repair_timing -setup -setup_margin 10 -sequence vt_swap -max_utilization 85
+    repair_timing -setup -setup_margin 25 -sequence vt_swap -max_utilization 85
     global_route -end_incremental
     puts "eco_setup: Vt swaps done, routing unchanged"
 } else {
