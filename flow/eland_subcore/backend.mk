@@ -55,7 +55,8 @@ $(SUBCORE)/eco.odb: $(SUBCORE)/route.odb $(SUBCORE)/eco.inputs
 
 # Vt swaps for what the hold ECO's new route took from setup
 $(SUBCORE)/eco_setup.odb: $(SUBCORE)/eco.odb $(SUBCORE)/eco_setup.inputs
-	$(call logged,env $(SUBCORE_ENV) $(OPENROAD) -exit -threads $(BACKEND_THREADS) $(SUBCORE_FLOW)/eco_setup.tcl,$(SUBCORE)/eco_setup.log)
+	$(call logged,env $(SUBCORE_ENV) ECO_SETUP_STEP=extract $(OPENROAD) -exit -threads $(BACKEND_THREADS) $(SUBCORE_FLOW)/eco_setup.tcl,$(SUBCORE)/eco_setup_extract.log)
+	$(call logged,env $(SUBCORE_ENV) ECO_SETUP_STEP=repair $(OPENROAD) -exit -threads $(BACKEND_THREADS) $(SUBCORE_FLOW)/eco_setup.tcl,$(SUBCORE)/eco_setup.log)
 	@grep -E '^eco_setup:' $(SUBCORE)/eco_setup.log
 	@head -4 $(SUBCORE)/eco_setup_timing.rpt
 

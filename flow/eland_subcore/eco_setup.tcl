@@ -7,9 +7,15 @@ set build_dir $::env(BUILD_DIR)
 set ::clock_tree_built 1
 open_stage $build_dir/eco.odb
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::asap7_dir/rcx_patterns.rules
-write_spef $build_dir/eco_setup_before.spef
+# Extraction drops the router's patches, and a database written after it
+# had 99 open nets in run 15's LVS. The wires are extracted in a session of
+# their own, and this one reads their SPEF.
+if {$::env(ECO_SETUP_STEP) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::asap7_dir/rcx_patterns.rules
+    write_spef $build_dir/eco_setup_before.spef
+    exit
+}
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/eco_setup_before.spef
 }
