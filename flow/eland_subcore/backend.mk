@@ -60,11 +60,13 @@ $(SUBCORE)/eco_setup.odb: $(SUBCORE)/eco.odb $(SUBCORE)/eco_setup.inputs
 	@grep -E '^eco_setup:' $(SUBCORE)/eco_setup.log
 	@head -4 $(SUBCORE)/eco_setup_timing.rpt
 
-$(SUBCORE)/final.odb: $(SUBCORE)/eco_setup.odb $(SUBCORE)/finish.inputs
+# One recipe writes the database, the DEF and the SPEF, so the GDS follows
+# every new finish (with the DEF as a rule of its own, a rebuilt partition
+# kept an older GDS).
+$(SUBCORE)/final.odb $(SUBCORE)/final.def $(SUBCORE)/parasitics/eland_subcore.spef &: $(SUBCORE)/eco_setup.odb $(SUBCORE)/finish.inputs
 	$(call logged,env $(SUBCORE_ENV) $(OPENROAD) -exit -threads $(BACKEND_THREADS) $(SUBCORE_FLOW)/finish.tcl,$(SUBCORE)/finish.log)
 	@head -4 $(SUBCORE)/final_timing.rpt
 
-$(SUBCORE)/final.def $(SUBCORE)/parasitics/eland_subcore.spef: $(SUBCORE)/final.odb
 
 # The technology file's LEF paths count from the DEF's folder, or the
 # stream loses its vias with only a warning.

@@ -154,12 +154,13 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/route.inputs
 	$(call logged,$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl,$(TOP_BUILD)/route.log)
 	@grep -E '^route:' $(TOP_BUILD)/route.log
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/finish.inputs
+# One recipe writes the database, the DEF and the SPEF, so the GDS follows
+# every new finish.
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/parasitics/eland_tc.spef &: $(TOP_BUILD)/route.odb $(TOP_BUILD)/finish.inputs
 	$(call logged,$(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/finish.log)
 	@head -4 $(TOP_BUILD)/final_timing.rpt
 	@head -4 $(TOP_BUILD)/final_timing_shift.rpt
 
-$(TOP_BUILD)/final.def $(TOP_BUILD)/parasitics/eland_tc.spef: $(TOP_BUILD)/final.odb
 
 # The technology file's LEF paths count from the DEF's folder, or the
 # stream loses its vias with only a warning.
