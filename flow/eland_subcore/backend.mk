@@ -23,9 +23,6 @@ $(SUBCORE)/route.inputs: FORCE
 $(SUBCORE)/eco.inputs: FORCE
 	$(call content_stamp,$(BACKEND_COMMON) $(SUBCORE_FLOW)/eco.tcl $(SUBCORE_SDC))
 
-$(SUBCORE)/eco_setup.inputs: FORCE
-	$(call content_stamp,$(BACKEND_COMMON) $(SUBCORE_FLOW)/eco_setup.tcl $(SUBCORE_SDC))
-
 $(SUBCORE)/finish.inputs: FORCE
 	$(call content_stamp,$(BACKEND_COMMON) $(SUBCORE_FLOW)/finish.tcl $(SUBCORE_SDC))
 
@@ -53,17 +50,10 @@ $(SUBCORE)/eco.odb: $(SUBCORE)/route.odb $(SUBCORE)/eco.inputs
 	@grep -E '^eco:' $(SUBCORE)/eco.log
 	@head -4 $(SUBCORE)/eco_before_timing.rpt
 
-# Vt swaps for what the hold ECO's new route took from setup
-$(SUBCORE)/eco_setup.odb: $(SUBCORE)/eco.odb $(SUBCORE)/eco_setup.inputs
-	$(call logged,env $(SUBCORE_ENV) ECO_SETUP_STEP=extract $(OPENROAD) -exit -threads $(BACKEND_THREADS) $(SUBCORE_FLOW)/eco_setup.tcl,$(SUBCORE)/eco_setup_extract.log)
-	$(call logged,env $(SUBCORE_ENV) ECO_SETUP_STEP=repair $(OPENROAD) -exit -threads $(BACKEND_THREADS) $(SUBCORE_FLOW)/eco_setup.tcl,$(SUBCORE)/eco_setup.log)
-	@grep -E '^eco_setup:' $(SUBCORE)/eco_setup.log
-	@head -4 $(SUBCORE)/eco_setup_timing.rpt
-
 # One recipe writes the database, the DEF and the SPEF, so the GDS follows
 # every new finish (with the DEF as a rule of its own, a rebuilt partition
 # kept an older GDS).
-$(SUBCORE)/final.odb $(SUBCORE)/final.def $(SUBCORE)/parasitics/eland_subcore.spef &: $(SUBCORE)/eco_setup.odb $(SUBCORE)/finish.inputs
+$(SUBCORE)/final.odb $(SUBCORE)/final.def $(SUBCORE)/parasitics/eland_subcore.spef &: $(SUBCORE)/eco.odb $(SUBCORE)/finish.inputs
 	$(call logged,env $(SUBCORE_ENV) $(OPENROAD) -exit -threads $(BACKEND_THREADS) $(SUBCORE_FLOW)/finish.tcl,$(SUBCORE)/finish.log)
 	@head -4 $(SUBCORE)/final_timing.rpt
 

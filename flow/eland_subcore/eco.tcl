@@ -18,15 +18,18 @@ foreach corner {slow fast} {
 }
 report_corner_timing $build_dir/eco_before_timing.rpt {slow fast}
 
-# Setup is mended by Vt swaps alone, which keep every footprint and pin,
-# so the routing stays as it is. The margin covers the port budgets, whose
-# mean clock arrival moves by about 12 ps between a two-corner session and
-# the sign-off's one corner at a time. Hold needs delay cells, and with them
-# legalization and a new route. The repair aims 8 ps above zero. Aiming at
-# 15 ps (run 15) put delay cells on 2,613 endpoints, most of them scan hops
-# between 8 and 15 ps, which took the partition from 54.2% to 55.8% and
-# setup from +3.5 to -6.0 ps. Slacks are in ps, the unit of the SDC.
-set setup_short [expr {[sta::worst_slack -max] < 10}]
+# Setup is mended by Vt swaps and hold by delay cells, and both are routed
+# again in full. A swap makes the router's callback drop the wires of the
+# cell's nets (99 nets for 40 swaps in run 15), and rerouting only those
+# stopped with DRT-1231. The setup margin is 25 ps because finishing, one
+# mode at a time, read the budget of the input issue_a_format 13 ps tighter
+# than this two-corner session, through the mean clock arrival that the
+# budgets count from (run 15: +8.6 ps here, -4.4 ps there). The new route
+# took another 15 ps of setup in run 15. Hold aims 8 ps above zero. Aiming
+# at 15 ps (run 15) put delay cells on 2,613 endpoints, most of them scan
+# hops between 8 and 15 ps, which took the partition from 54.2% to 55.8%.
+# Slacks are in ps, the unit of the SDC.
+set setup_short [expr {[sta::worst_slack -max] < 25}]
 set hold_short [expr {[sta::worst_slack -min] < 8}]
 if {!$setup_short && !$hold_short} {
     report_corner_timing $build_dir/eco_after_timing.rpt {slow fast}
@@ -46,19 +49,14 @@ foreach inst [$block getInsts] {
 # database callback (signal 11 in addDirtyNet, run 15).
 global_route -start_incremental
 if {$setup_short} {
-    repair_timing -setup -setup_margin 10 -sequence vt_swap -max_utilization 85
-}
-if {!$hold_short} {
-    global_route -end_incremental
-    report_corner_timing $build_dir/eco_after_timing.rpt {slow fast}
-    puts "eco: hold met, Vt swaps only, routing unchanged"
-    write_db $build_dir/eco.odb
-    exit
+    repair_timing -setup -setup_margin 25 -sequence vt_swap -max_utilization 85
 }
 
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 8 -setup_margin 0 -max_utilization 85 -verbose
+if {$hold_short} {
+    repair_timing -hold -hold_margin 8 -setup_margin 0 -max_utilization 85 -verbose
+}
 set_dont_use $delay_cells
 
 set locked {}

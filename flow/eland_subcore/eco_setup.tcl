@@ -23,16 +23,31 @@ report_corner_timing $build_dir/eco_setup_before_timing.rpt {slow fast}
 
 # The hold ECO's new route moves setup as well: in run 15 it went from
 # +10.7 ps before it to -4.4 ps after. Vt swaps keep every footprint and
-# pin, so the new wires stay, and the swaps run inside an incremental
-# global route for the router's database callback (see eco.tcl). The
-# margin is 25 ps because finishing, one mode at a time, read the input
-# budget of issue_a_format 13 ps tighter than this session (+8.6 here,
-# -4.4 there), through the mean clock arrival that the budgets count from.
+# pin, and they run inside an incremental global route for the router's
+# database callback (see eco.tcl). The margin is 25 ps because finishing,
+# one mode at a time, read the input budget of issue_a_format 13 ps tighter
+# than this session (+8.6 here, -4.4 there), through the mean clock arrival
+# that the budgets count from.
+# A swap makes the router's callback drop the wires of the cell's nets (99
+# nets for 40 swaps in run 15), so those nets are routed again.
 if {[sta::worst_slack -max] < 25} {
     global_route -start_incremental
     repair_timing -setup -setup_margin 25 -sequence vt_swap -max_utilization 85
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+            incr unrouted
+        }
+    }
     global_route -end_incremental
-    puts "eco_setup: Vt swaps done, routing unchanged"
+    detailed_route -output_drc $build_dir/eco_setup_drc.rpt -verbose 1
+    set markers 0
+    if {[file exists $build_dir/eco_setup_drc.rpt]} {
+        set report [open $build_dir/eco_setup_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type} [read $report]]
+        close $report
+    }
+    puts "eco_setup: Vt swaps done, $unrouted nets routed again, $markers router DRC markers"
 } else {
     puts "eco_setup: setup met, nothing changed"
 }

@@ -4,7 +4,7 @@ source flow/eland_subcore/config.tcl
 source flow/eland_subcore/backend.tcl
 set build_dir $::env(BUILD_DIR)
 
-read_db $build_dir/eco_setup.odb
+read_db $build_dir/eco.odb
 read_libraries $macros {slow fast}
 
 # Plain fill only, in every Vt, since the placer fills each gap with its
