@@ -109,7 +109,8 @@ exists and passes, and the status column says which rows are still open.
      - A folded trunk needs twice the tracks over the western partitions.
      - high
      - The repeater sits at the west end and the trunk runs east unfolded. The
-       north strip is 30 um, sized at 70% track use.
+       north strip was planned at 70% track use and is built at 55%
+       (30.78 um).
      - Placed and routed trunk timing at SS; the top's global-route overflow
      - closed (no overflow with the strips at 55%, runs 11 and 13; the
        trunk meets setup at SS in the top's sign-off and in flat timing once
@@ -128,14 +129,17 @@ exists and passes, and the status column says which rows are still open.
      - medium
      - 54% is the routed utilization. The first sizing allowed 1.35 times
        the synthesized cell area and gave 48.5% (run 7); the routed cells
-       came to 1.07 times without hold buffers, so the core is now sized
-       for 1.08 times, 133.92 x 112.32 um.
-     - Utilization check on the routed partition (``make targets-subcore``)
-     - closed (55.5%, run 8)
+       came to 1.07 times without hold buffers, and run 14 read 55.4% on a
+       133.92 um core. The core is now sized from run 14's routed cells and
+       SRAMs (8,333 um2), 137.376 x 112.32 um.
+     - Utilization check on the routed partition (``make targets-subcore``),
+       which holds it to 54% to the nearest point
+     - closed (54.16%, run 15)
    * - B5
      - A 12 um south strip has no room beyond the result chain.
      - medium
-     - The south strip is 18 um, sized at 70% track use.
+     - The south strip was planned at 70% track use and is built at 55%
+       (18.36 um).
      - The top's global-route overflow map
      - closed (no overflow with the strips at 55% of their free tracks,
        run 11)
@@ -165,9 +169,12 @@ exists and passes, and the status column says which rows are still open.
      - The top grid is loaded with each partition's current by location in
        the project's own static IR run, before the floorplan freeze and at
        sign-off.
-     - Early static IR with the partition current map
-     - open (early run done; run 13's sign-off ir loads each partition
-       with its own run's power, 51.1 mW, and reads VSS 1.73% at 1.0 x)
+     - Early static IR with the partition current map; the combined IR
+       of both levels by location (``make combined-ir``)
+     - open until the combined run on the final databases of both levels
+       (on top run 13 with partition run 14 it reads VDD 2.47% and VSS
+       2.30% at 1.25 x, the worst points on accumulator SRAMs; an estimate
+       on the SRAMs' typical-only views)
    * - R4
      - It was not stated whether a fill's wait consumes the count, so a fill
        could overwrite operands that a GEMM reads, or the port could hang.

@@ -19,11 +19,10 @@ numbers them (Runs). Figures that rest on the typical-only SRAM views
 Outline
 -------
 
-The outline below is the one that the flow now derives from the partition's
-137.376 um core. It has not been built yet. The top's runs 11 and 13 were
-built on the partition's earlier 133.92 um core, with a 773.226 x 163.620 um
-die and the partitions at x = 198.768, 339.888, 481.008 and 622.128 um, and
-every figure of those runs belongs to that outline.
+The outline below is the one that the flow derives from the partition's
+137.376 um core, as run 17 built it. The top's runs 11 and 13 were built on
+the partition's earlier 133.92 um core, with a 773.226 x 163.620 um die,
+and their figures belong to that outline.
 
 .. list-table::
    :header-rows: 1
@@ -451,75 +450,68 @@ read once for each copy, as ``make flat-timing`` reads them.
 Known limits
 ------------
 
-The partition as built in run 14 passes its whole sign-off run (``SIGNOFF
-PASS``). The top as built in run 13 does not (``SIGNOFF FAIL``), and
-``signoff/pending`` lists every open figure. The table follows that list and
-adds what has changed since and not yet been built. Each row names the run
-that made its figure, so a new run replaces the figure and its run.
+The partition as built in run 15 passes every sign-off check but its
+clock-pin slew (62.8 ps at TT against 60 ps on 7 pins). The top was last signed
+off as built in run 13 (``SIGNOFF FAIL``), and ``signoff/pending`` lists
+its open figures. Run 17 rebuilt the top with the changes below but was not
+signed off. Each row names the run that made its figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 38 10 34
+   :widths: 18 40 10 32
 
    * - Limit
      - Figure
      - Run
-     - Change not yet built
+     - Change since
    * - Top setup
      - -153.4 ps at SS on 119 endpoints, ``u_fill_unit.write_slot`` through
        the bank write-data select into ``wd_in`` of banks 1 and 3
      - 13
      - Bank input registers in each bank's wrapper, in the pair's channel
+       (built in run 17, whose flow timing after global routing misses by
+       62.3 ps on the trunk to ``u_subcore3`` and 56.5 ps into the issue
+       register)
    * - Top hold
      - -34.3 ps at FF (46 endpoints) and -11.3 ps at TT on bank 0's address
        pins from ``u_engine.bank_addr``
      - 13
-     - Bank input registers, and one clock feed buffer for each bank pair
+     - Bank input registers, and one clock feed buffer for each bank pair;
+       in run 17 no hold cell drives a bank pin, but the issue register's
+       clock gate comes 220 ps late at FF after global routing
    * - Top hold in shift
      - -37.3 ps at SS, -48.6 ps at TT and -56.3 ps at FF from
        ``u_register_port.core_rdata`` (``clk``) into ``reg_rdata``
        (``reg_clk``)
      - 13
-     - Hold repair with the shift constraints after the clock tree
+     - Hold repair with the shift constraints after the clock tree (run 17:
+       +3.7 ps at FF after the tree)
    * - Slew
      - 27 pins over at SS, worst ``u_subcore3/issue_a_data[119]`` at
        0.242 ns against the partition pin's 0.1 ns and ``hold24170/Y`` at
-       0.439 ns against 0.32 ns. 4 pins at TT and FF.
+       0.439 ns against 0.32 ns; 4 pins at TT and FF
      - 13
      - Slew repair after hold repair at global route
    * - Clocks
      - Port registers up to 55.5 ps from the mean at SS against 50 ps (114
-       of 2,301), with the top's flops spread over 172 ps at SS after
-       routing (105 ps after the tree). Clock-pin slew up to 106.8 ps at TT
-       against 60 ps on 75 pins, worst ``u_issue.issue_control[1]``.
+       of 2,301). Clock-pin slew up to 106.8 ps at TT against 60 ps on 75
+       pins, worst ``u_issue.issue_control[1]``.
      - 13
      - One east tree for each strip, each fed through a relay buffer
    * - Flat timing
-     - Setup -153.4 ps at SS on 117 endpoints, hold -34.3 ps at FF, shift
-       hold -37.3 ps at SS and -56.3 ps at FF, slew over on 22 pins at SS,
-       the same paths as the top's own sign-off
+     - Setup -153.4 ps at SS, hold -34.3 ps at FF, shift hold -56.3 ps at
+       FF, the same paths as the top's own sign-off
      - 13 and 12
      - As the rows above
    * - Top DRC (``tool:`` row)
      - 2,042 M4.W.3 markers, each on an M4 via pad on an SRAM supply pin
        inside a partition. The top's DRC draws neither the layout nor the
        LEF pins of an SRAM inside a hardened partition, so the pads stand
-       alone there. The partition's own DRC, which draws those pins, passes
-       on two window draws.
-     - 13 and 14
-     - None. This is a limit of the sign-off command.
-   * - Partition utilization
-     - 55.4% with SRAMs against 54%, which the project's check now holds to
-       the nearest point
-     - 14
-     - Core 137.376 um wide, 54.0% on run 14's cells
-   * - Outline and bumps
-     - The top has not been built on run 14's views or on the new partition
-       outline. ``signoff/eland_tc.power.toml`` holds the bump feed points of
-       run 11's 773.226 um die and must be written again from the new grid.
-     - 11 to 14
-     - Die 787.050 x 163.620 um with 16 x 3 bumps
+       alone there. The partition's own DRC, which draws those pins, passes.
+     - 13, 14 and 15
+     - None. This is a limit of the sign-off command; not run again on run
+       17.
    * - SRAM views
-     - Typical only, with no layout (SRAMs above)
+     - Typical only, with no layout
      - all
      - None

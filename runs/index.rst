@@ -159,6 +159,37 @@ fakeregfile_128x64) are estimates.
      - 0
      - 44,302 cells, 55.4% with SRAMs
      - `Partition grid at the SRAM halo`_
+   * - 15
+     - eland_subcore, core 137.376 um wide
+     - routed, ECO, GDS, views, sign-off run
+     - +6.4 (SS, extracted)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 44,526 cells, 54.16% with SRAMs
+     - `Partition at 54%`_
+   * - 16
+     - eland_tc on run 14's views, bank input registers
+     - placement, tree, global route (trials)
+     - -53.9 (SS, global route)
+     - -194.5
+     - -7.2 (FF, global route)
+     - 0
+     - not run
+     - 2,665 hold cells after the tree, none on a bank pin
+     - `Bank input registers and the top's clocks`_
+   * - 17
+     - eland_tc with bank input registers, on run 15's views before its
+       final ECO
+     - global route (detailed routing not finished)
+     - -62.3 (SS, global route)
+     - -710.1
+     - -128.8 (FF, global route)
+     - 0
+     - not run
+     - 46,926 cells after global route, 787.05 x 163.62 um die
+     - `Top with bank input registers`_
 
 First synthesis and DOT_LENGTH
 ------------------------------
@@ -335,7 +366,7 @@ been run again.
    * - antenna, frozen, rebuilt, levels, goals, faults
      - not applicable
 
-.. image:: subcore_ir.png
+.. image:: subcore_ir_run7.png
 
 Partition at 54% with control copies
 ------------------------------------
@@ -483,7 +514,7 @@ block's 17 um width, against 24 in the same width beside it. Spreading those
 buffers, or connecting the SRAM grid's straps to the rails, is the next fix.
 The map below runs from 0 to 4.26 mV, VDD above VSS.
 
-.. image:: subcore_ir.png
+.. image:: subcore_ir_run10.png
 
 Top through global route
 ------------------------
@@ -683,7 +714,7 @@ sign-off run passes::
      - 73 ps on 8 pins
      - pass
 
-.. image:: subcore_ir.png
+.. image:: subcore_ir_run14.png
 
 The partition's drop at the workload's power (run 14), VDD above and VSS
 below.
@@ -837,3 +868,174 @@ routed top has 1.3% SLVT by its area report).
 The routed top (run 13), drawn by ``flow/eland_subcore/image.py`` from its
 DEF: staging banks at the west end, the four partitions, and the trunk and
 result wiring in the north and south strips.
+
+Partition at 54%
+----------------
+
+The specification asks for 54% utilization with SRAMs, and run 14 stood at
+55.4%. Run 14's routed partition holds 8,333 um2 of cells and SRAMs, so the
+core was widened from 133.92 to 137.376 um at the same 112.32 um height
+(15,430 um2; die 139.536 x 114.48 um, 15,974 um2 against the 16,200 um2 of
+the outline at RTL freeze). The utilization check now holds the figure to
+54% to the nearest point and fails run 14 (55.41%). Run 15 is the partition
+built by ``make views-subcore`` in the build folder that ``make signoff``
+uses, at eight threads.
+
+The routed database read 54.15%, and the ECO then decided the figure. It
+first aimed hold at 15 ps instead of run 14's 8 ps, for the 4 to 6 ps that
+flat timing reads worse at the top::
+
+    eco (15 ps)   RSZ-0046 Found 2613 endpoints with hold violations.
+                  utilization 55.83%, setup -6.0 ps at SS, hold +12.5 ps at FF
+
+Most of those endpoints were scan hops between 8 and 15 ps of slack. Back at
+8 ps the ECO put in 9 delay cells, but its new route took setup at SS from
++10.7 ps to -4.4 ps, on the input ``issue_a_format`` into the control
+copies. Finishing times one mode at a time and reads that input's budget
+13 ps tighter than the ECO's two-corner session, through the mean clock
+arrival that budgets count from.
+
+Three ways of mending it after the route failed, each seen in the
+database or the sign-off:
+
+- A Vt swap outside an incremental global route crashed the router's
+  database callback (signal 11 in addDirtyNet).
+- Inside one, 40 swaps left 99 nets without wires, because the callback
+  drops the wires of a swapped cell's nets. The sign-off's LVS found them
+  open. A database written after extraction also lost the router's
+  patches (two wires missing from the GDS).
+- Routing those 99 nets again stopped with DRT-1231.
+
+The Vt swaps now run in the one ECO, with a 25 ps margin, before its hold
+repair and its route of every net (19 swaps and 9 delay cells). A second
+fault showed on the way: with the DEF as a rule of its own, make kept an
+older GDS after finishing ran again, so the DEF and SPEF are now grouped
+targets of finishing's recipe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 14
+     - Run 15, hold ECO at 15 ps
+     - Run 15
+   * - Utilization with SRAMs
+     - 55.41%
+     - 55.83%
+     - 54.16%
+   * - Cells
+     - 44,302
+     - 47,046
+     - 44,526
+   * - Setup at SS (flow, extracted)
+     - +20.2 ps
+     - -6.0 ps
+     - +6.4 ps
+   * - Hold at FF (flow, extracted)
+     - -0.3 ps
+     - +12.5 ps
+     - +7.9 ps
+
+The scan shift passes on all 8 chains (577 and 578 flops), and SLVT is 0.9%
+of the cells. The sign-off run (``--record``, at 04c276f) passes 27 checks
+and fails one::
+
+    PASS  slack        setup +6.8 ps at SS, hold +7.9 ps at FF, both modes
+    PASS  ir           VDD 2.41 mV (0.34%), VSS 1.58 mV (0.23%); at most 0.4%
+    PASS  lvs, drc, goals (die 15,974 um2 against 16,200)
+    FAIL  clocks       fail slew/func/TT: 62.776 ps (at most 60),
+                       u_readout/result_data[7]$_DFF_P_/CLK; 7 of 4620 pins over
+    SIGNOFF FAIL eland_subcore (not signed off): 27 passed; failed: clocks
+
+The tree was built again on the wider core, and one leaf of the readout's
+result registers on the south edge came out 2.8 ps over at TT. Run 14
+passed this check on the narrower core. The miss is in
+``signoff/pending``; the tree's settings were not changed in this run.
+The timing excerpt is ``runs/timing_eland_subcore_run15.txt``.
+
+.. image:: subcore_ir.png
+
+The partition's drop at the workload's power (run 15), VDD above and VSS
+below. The worst VDD point is on the east edge of the accumulator SRAM
+block.
+
+Bank input registers and the top's clocks
+-----------------------------------------
+
+Run 13's top missed setup by 153.4 ps on the fill unit's write data into
+the banks and hold by 34.3 ps at FF on a bank's address, and its clock-pin
+slew and shift hold were over. The RTL now registers each bank's request
+and write data in its wrapper (the design review's C1 to C3). Run 16 tried
+the flow changes on run 14's partition views in a folder of its own,
+through global routing, before the top was built for real.
+
+Placement. The bank registers were first put in a region in each pair's
+pin channel. As a region set ahead of it, global placement diverged
+(GPL-0307), and set after it, legalization had not ended after 13
+minutes. Global placement puts most of them in the channel by itself (226
+to 257 of 277 a pair), and the rest are now moved there before
+legalization.
+
+Bank clocks. With the pair's request and write-data registers on one root,
+the tree builder balanced the two against each other and the pair came 70
+to 90 ps after the flops' mean. With only the request registers on it, they
+came within 16 ps. After global routing no hold cell drove a bank pin,
+against 165 in run 13.
+
+Shift hold. A 20 ps margin under the shift constraints took 8,049 hold
+buffers on scan hops; 5 ps took 160.
+
+Global routing had no overflow, and after repair setup read -53.9 ps at SS
+on the fill buffer's select into the write-data flops::
+
+    u_fill_unit.read_pointer[0] -> g_bank[5].u_bank.u_wdata.q[31]/D
+       hold23595/Y (HB4xp67)  112.9 ps
+       hold23596/Y (HB4xp67)  263.3 ps, slew 249 ps
+       -53.93 slack (VIOLATED)
+
+The tree builder had put a chain of delay buffers ahead of each bank's
+write-data gate, so at FF the write-data flops came 80 ps after the fill
+buffer's flops and hold repair put delay cells on the select's output. The
+chains are now taken out after the tree, and each pair's root stands three
+delay buffers behind the feed buffer, so the banks keep their lead on the
+write data. Right after the tree this read setup +4.2 ps at SS and hold
++1.7 ps at FF, against -0.5 and -5.1 ps before. It was not taken further in
+run 16; run 17 is the top built with it.
+
+Top with bank input registers
+-----------------------------
+
+Run 17 is the top built by ``make backend-top`` in the build folder that
+``make signoff`` uses, at twelve threads, with the bank input registers,
+the pair feeds, the east trees by strip, the shift-mode hold session and
+the bank gates' chains taken out. Its partition views are run 15's from
+before the ECO that was finally kept; the two sets of views differ, so run
+17 is not the top that a clean ``make signoff`` would build.
+
+After the tree the bank pairs' request registers sat within 3 ps of the
+flops' mean (626.5 to 633.4 ps against 631.3 ps at SS), the east trees
+within 4 ps, and no hold cell drove a bank pin::
+
+    slow setup wns -3.1    fast hold wns 1.6           (functional, after the tree)
+    slow hold wns 16.6     fast hold wns 3.7           (shift, after its repair)
+    hold_cells 2917  to_bank 0  to_flop 1638  to_other 1279
+
+Global routing had no overflow. After its repair, the worst paths were new
+ones::
+
+    slow setup -62.3 ps   u_trunk.u_b.q[208] -> u_subcore3/issue_b_data[208]
+    slow setup -56.5 ps   u_issue.sparse -> u_issue.u_issue_b.q[132]
+    fast hold -128.8 ps   u_issue.g_scale[0].u_scale.q[95] -> u_issue.u_issue_b.q[271]
+        219.6 ps  u_issue.u_issue_b.u_gate.u_cell/GCLK (ICGx1)  at FF
+    hold_cells 4191  to_bank 0  to_flop 2014  to_other 2177
+
+The issue register's clock gate, an ICGx1, takes 220 ps at FF from its
+leaf buffer (``clkbuf_leaf_3_clk``, which also feeds the trunk's gate) to
+its output, so its 272 flops come late, and both the setup into them and
+the hold from the scale registers beside them fail. The gate and its
+subtree's first buffer stand 6 um apart, where the tree left them; after
+the tree the same paths met. The cause, most likely the clock wire's route
+in the crowded north strip, was not found in this run.
+
+Detailed routing had not finished when this record was written, so run 17
+has no extracted timing, no sign-off run and no flat timing.
