@@ -1030,12 +1030,20 @@ ones::
     hold_cells 4191  to_bank 0  to_flop 2014  to_other 2177
 
 The issue register's clock gate, an ICGx1, takes 220 ps at FF from its
-leaf buffer (``clkbuf_leaf_3_clk``, which also feeds the trunk's gate) to
-its output, so its 272 flops come late, and both the setup into them and
-the hold from the scale registers beside them fail. The gate and its
-subtree's first buffer stand 6 um apart, where the tree left them; after
-the tree the same paths met. The cause, most likely the clock wire's route
-in the crowded north strip, was not found in this run.
+leaf buffer, so its 272 flops come late, and both the setup into them and
+the hold from the scale registers beside them fail. The gate stands in the
+north strip over ``u_subcore0`` (x = 251.4, y = 135.0 um), east of the
+staging region, but as a clock gate it was left on the main tree, and that
+leaf, ``clkbuf_leaf_3_clk``, sits in the south strip (x = 244.4,
+y = 15.9 um). It also feeds the trunk's gate beside it. This is the fault
+that run 13's east tree had: a buffer meant for a spot over a partition is
+legalized into a strip. After the tree the same paths met, on placement
+estimates of that 120 um wire. Putting the clock gates east of the staging
+region into the east trees of their strips is the fix this calls for. One
+trial of it through the tree stage on run 16's database ran clean but read
+setup -57.3 ps at SS on the fill inputs (against +4.2 ps before), with the
+flops' mean arrival 34 ps later, which one moved gate does not explain, so
+the change was not kept.
 
 Detailed routing had not finished when this record was written, so run 17
 has no extracted timing, no sign-off run and no flat timing.
