@@ -182,12 +182,12 @@ fakeregfile_128x64) are estimates.
    * - 17
      - eland_tc with bank input registers, on run 15's views before its
        final ECO
-     - global route (detailed routing not finished)
-     - -62.3 (SS, global route)
-     - -710.1
-     - -128.8 (FF, global route)
+     - routed, finished (flow's extracted timing), no sign-off run
+     - -169.4 (SS, extracted)
+     - -7,983.1
+     - -138.8 (FF, extracted)
      - 0
-     - not run
+     - 0 (router)
      - 46,926 cells after global route, 787.05 x 163.62 um die
      - `Top with bank input registers`_
 
@@ -1045,5 +1045,19 @@ setup -57.3 ps at SS on the fill inputs (against +4.2 ps before), with the
 flops' mean arrival 34 ps later, which one moved gate does not explain, so
 the change was not kept.
 
-Detailed routing had not finished when this record was written, so run 17
-has no extracted timing, no sign-off run and no flat timing.
+Detailed routing took 76 minutes at twelve threads and ended with no
+router DRC marker. Finishing's extracted timing puts the issue register
+and the trunk at the top of the list, and the fill path into the banks
+no longer appears among the worst paths::
+
+    func  slow setup -169.4 ps  u_issue.sparse -> u_issue.u_issue_b.q[132]
+    func  slow setup -115.0 ps  u_trunk.u_a.q[0] -> u_subcore3
+    func  slow hold   -62.3 ps  u_issue.g_scale[2].u_scale.q[95] -> u_issue.u_issue_b.q[271]
+    func  fast hold  -138.8 ps  (TNS -1,952.7 ps)
+    shift slow hold    -3.2 ps  scan_in[18] -> subcore_scan_in[18]
+    shift fast hold   -10.2 ps  u_subcore2 -> scan_out_stage[19]
+
+Against run 13's sign-off (setup -153.4 ps, hold -34.3 ps at FF, shift
+hold -56.3 ps), the shift hold is mended and the banks are no longer in
+the list, while the issue register's late gate and the trunk into
+``u_subcore3`` are worse. Run 17 had no sign-off run and no flat timing.
