@@ -29,7 +29,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=special",
-      "+test=numerics"
+      "+test=numerics",
+      "+test=scale_resume"
     ]
   },
   "spec": "doc/specification.rst",

@@ -109,14 +109,19 @@ class Case:
         bases = []
         for region in (a_region(operands), b_region(operands), scale_region(operands)):
             size = max(region) + 1
+            bases.append(base)
+            base += size + (size & 1)
+        self.place(operands, bases)
+        return tuple(bases), base
+
+    def place(self, operands, bases):
+        """Queue the regions of one GEMM at the given A, B and scale bases."""
+        for region, base in zip((a_region(operands), b_region(operands), scale_region(operands)), bases):
             for offset, value in region.items():
                 address = (base + offset) % STAGING_WORDS
                 if address in self.pending:
                     raise ValueError(f"{self.name}: staging word {address} staged twice")
                 self.pending[address] = value
-            bases.append(base)
-            base += size + (size & 1)
-        return tuple(bases), base
 
     def fill(self, wait=None, signal=None):
         self.phase.fill_beats += fill_transfer(self.pending, wait=wait, signal=signal)
@@ -684,6 +689,36 @@ def case_numerics(dot_length):
     return case
 
 
+def case_scale_resume(dot_length):
+    case = Case("scale_resume", 20, dot_length)
+    # An 8 x 8 tile of 64 chunks crosses a scale block every few chunks, so a
+    # preemption in mid-GEMM saves a scale pointer that has moved.
+    narrow = case.operands(1, 4, 64, FORMAT_E4M3, FORMAT_E5M2)
+    narrow_bases, base = case.stage(narrow, 0)
+    # A 64 x 2 tile needs a new row pair at every issue, so the A fetcher runs
+    # throughout and holds the banks of its last slot (6 and 7 from a base
+    # that is a multiple of 8) for the whole GEMM.
+    tall = case.operands(8, 1, 12, FORMAT_E4M3, FORMAT_E4M3)
+    tall_bases, base = case.stage(tall, base)
+    # The background's A base is 3 and its scale base 6 modulo 8, so that A
+    # slot 2 and scale word 2 meet in bank 0 as the two fetchers start.
+    back = case.operands(8, 32, 1, FORMAT_E4M3, FORMAT_E4M3)
+    a_base = base + (3 - base) % 8
+    b_base = a_base + back.a_region_words() + 1
+    scale_base = b_base + back.b_region_words()
+    scale_base += (6 - scale_base) % 8
+    back_bases = (a_base, b_base, scale_base)
+    if tall_bases[0] % 8 or scale_base + back.scale_region_words() > STAGING_WORDS:
+        raise ValueError("scale_resume: the regions do not fit the staging memory as planned")
+    case.place(back, back_bases)
+    case.fill(signal=3)
+    case.gemm(back, back_bases, accumulate=False, tag=0x70, wait0=(3, 1), signal0=4)
+    case.gemm(narrow, narrow_bases, accumulate=True, tag=0x71, signal0=5)
+    case.gemm(tall, tall_bases, accumulate=True, tag=0x72)
+    case.store(0x73)
+    return case
+
+
 def case_small_gemm(dot_length):
     case = Case("small_gemm", 18, dot_length)
     operands, bases, _ = background(case, 0)
@@ -721,7 +756,8 @@ def case_malformed(dot_length):
 
 
 CASES = [case_workload, case_gemm_fp8, case_sparse_fp8, case_sparse_fp4, case_small_tiles,
-         case_preempt, case_special, case_small_gemm, case_malformed, case_numerics]
+         case_preempt, case_special, case_small_gemm, case_malformed, case_numerics,
+         case_scale_resume]
 
 
 # running the model

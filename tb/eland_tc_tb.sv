@@ -460,6 +460,8 @@ module eland_tc_tb;
   beat_t mixed_new[STORE_BEATS];
   int mixed_old_values;
   int mixed_new_values;
+  // per lane: 0 both images agree, 1 reloaded, 2 kept
+  byte mixed_class[STORE_BEATS][8];
 
   function automatic void check_mixed_beat(int ordinal, logic [255:0] data, logic last);
     beat_t old_beat = mixed_old[ordinal % STORE_BEATS];
@@ -468,15 +470,40 @@ module eland_tc_tb;
       error($sformatf("result beat %0d of tag %02h: res_last %0d", ordinal, mixed_tag, last));
     for (int lane = 0; lane < 8; lane++) begin
       logic [31:0] value = data[32*lane+:32];
+      mixed_class[ordinal % STORE_BEATS][lane] = 0;
       if (old_beat.data[32*lane+:32] == new_beat.data[32*lane+:32]) continue;
-      if (value === old_beat.data[32*lane+:32])
+      if (value === old_beat.data[32*lane+:32]) begin
         mixed_old_values++;
-      else if (value === new_beat.data[32*lane+:32])
+        mixed_class[ordinal % STORE_BEATS][lane] = 1;
+      end else if (value === new_beat.data[32*lane+:32]) begin
         mixed_new_values++;
-      else
+        mixed_class[ordinal % STORE_BEATS][lane] = 2;
+      end else
         error($sformatf("result beat %0d of tag %02h, %s: %08h, expected %08h or %08h", ordinal, mixed_tag,
                         lane_place(ordinal, lane), value, old_beat.data[32*lane+:32], new_beat.data[32*lane+:32]));
     end
+  endfunction
+
+  function automatic string reload_word(byte class_value);
+    if (class_value == 1) return "reloaded";
+    return "kept";
+  endfunction
+
+  // The sub-cores reload in step, so a reload cut short must have reloaded the
+  // same accumulator words in each of them.
+  function automatic void check_mixed_subcores(string what);
+    int differing = 0;
+    for (int beat = 128; beat < STORE_BEATS; beat++)
+      for (int lane = 0; lane < 8; lane++) begin
+        byte here = mixed_class[beat][lane];
+        byte first = mixed_class[beat % 128][lane];
+        if (here == 0 || first == 0 || here == first) continue;
+        if (differing == 0)
+          error($sformatf("%s: %s was %s but the same word of sub-core 0 was %s", what, lane_place(beat, lane),
+                          reload_word(here), reload_word(first)));
+        differing++;
+      end
+    if (differing > 0) note($sformatf("%s: %0d values disagree with sub-core 0", what, differing));
   endfunction
 
   function automatic void check_beat(logic [255:0] data, logic [7:0] tag, logic last);
@@ -1425,6 +1452,33 @@ module eland_tc_tb;
     run_phase(small_phase, "small_gemm in the new context");
     final_accumulators(small_phase);
     mixed_new = image;
+
+    // A PREEMPT in mid-reload, at three points a reg_clk cycle apart, and a
+    // STORE of what was reloaded by then
+    mixed_tag = 8'hBF;
+    for (int delay = 0; delay < 3; delay++) begin
+      write_register(REG_CONTROL, CONTROL_RESUME);
+      repeat (delay) @(negedge reg_clk);
+      write_register(REG_CONTROL, CONTROL_PREEMPT);
+      expect_register(REG_STATUS, 32'h3F, 32'h25, "STATUS after a PREEMPT in mid-reload");
+      write_register(REG_CONTROL, CONTROL_NEW_CONTEXT);
+      mixed_tag = free_tag(mixed_tag + 8'd1);
+      mixed_old_values = 0;
+      mixed_new_values = 0;
+      mixed_on = 1'b1;
+      send_one_command(make_command(OPCODE_STORE, mixed_tag));
+      while (beats_of_tag[mixed_tag] < STORE_BEATS && now_cycle() - last_progress < 1000) @(posedge clk);
+      if (beats_of_tag[mixed_tag] != STORE_BEATS)
+        error($sformatf("STORE after a PREEMPT in mid-reload sent %0d beats", beats_of_tag[mixed_tag]));
+      note($sformatf("after a PREEMPT in mid-reload, %0d values were reloaded and %0d kept", mixed_old_values,
+                     mixed_new_values));
+      if (mixed_old_values == 0 || mixed_new_values == 0)
+        error($sformatf("the PREEMPT %0d reg_clk cycles after the RESUME did not land in mid-reload", delay));
+      check_mixed_subcores("PREEMPT in mid-reload");
+      mixed_on = 1'b0;
+      wait_idle("STORE after a PREEMPT in mid-reload");
+    end
+
     write_register(REG_CONTROL, CONTROL_RESUME);
     @(negedge clk);
     rst_n = 1'b0;
@@ -1433,7 +1487,7 @@ module eland_tc_tb;
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
     expect_register(REG_STATUS, '1, 32'h1, "STATUS after a core reset in mid-reload");
-    mixed_tag = free_tag(8'hC0);
+    mixed_tag = free_tag(mixed_tag + 8'd1);
     mixed_old_values = 0;
     mixed_new_values = 0;
     mixed_on = 1'b1;
@@ -1444,6 +1498,7 @@ module eland_tc_tb;
     note($sformatf("after the reset in mid-reload, %0d values were reloaded and %0d kept", mixed_old_values,
                    mixed_new_values));
     if (mixed_new_values == 0) error("the reload went on to the end through a core reset");
+    check_mixed_subcores("core reset in mid-reload");
     wait_idle("STORE after a reset in mid-reload");
   endtask
 
@@ -1683,6 +1738,87 @@ module eland_tc_tb;
     expect_register(REG_STATUS, '1, 32'h1, "STATUS at the end");
   endtask
 
+  // A narrow GEMM over many scale blocks, preempted and resumed, then a tall
+  // one during which a fill wait is granted with the fill buffer full.
+  task automatic test_scale_resume();
+    phase_t phase;
+    int narrow;
+    int command_end;
+    int resent;
+    int resent_beats[4];
+    logic [287:0] waiting_beat;
+    logic [31:0] saved_command;
+    logic [31:0] data;
+    bit taken;
+
+    load_case("scale_resume", "", phase);
+    command_end = phase.command_first + phase.command_count;
+    narrow = phase.command_first + 1;
+    if (phase.command_count != 4 || commands[narrow][3:0] != OPCODE_GEMM || commands[narrow + 1][3:0] != OPCODE_GEMM)
+      fatal("scale_resume must hold three GEMMs and a STORE");
+
+    // The background GEMM signals SEMAPHORE4 as the narrow one starts.
+    write_register(REG_SEMAPHORE + 12, 32'd200);
+    expect_results(phase.result_first, phase.result_count);
+    fork
+      send_fills(phase.fill_first, phase.fill_first + phase.fill_count, 1'b0);
+      send_commands(phase.command_first, command_end);
+    join_none
+    wait_streams();
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      read_register(REG_SEMAPHORE + 4, data);
+      if (data[7:0] == 8'd1) break;
+    end
+    if (data[7:0] != 8'd1) fatal("the background GEMM never signalled SEMAPHORE4");
+
+    // preempt a few scale blocks into the narrow GEMM, resume at once
+    write_register(REG_CONTROL, CONTROL_PREEMPT);
+    poll_status(STATUS_SAVED, 1'b1, "drain in the narrow GEMM");
+    read_register(REG_SAVED_COMMAND, saved_command);
+    if (saved_command[12:0] !== {1'b1, OPCODE_GEMM, commands[narrow][11:4]})
+      fatal($sformatf("SAVED_COMMAND %08h, expected the narrow GEMM with tag %02h", saved_command,
+                      commands[narrow][11:4]));
+    expect_register(REG_FLUSHED, 32'hFF, 32'(command_end - narrow - 1), "FLUSHED after preempting the narrow GEMM");
+    write_register(REG_CONTROL, CONTROL_NEW_CONTEXT);
+    write_register(REG_CONTROL, CONTROL_RESUME);
+    send_commands(narrow + 1, command_end);
+    poll_status(STATUS_SAVED, 1'b0, "reload of the narrow GEMM");
+
+    // The narrow GEMM signals SEMAPHORE5 as the tall one starts. Four staged
+    // beats for banks 6 and 7, which the tall GEMM's A fetcher holds, fill the
+    // buffer. The next transfer's wait is met at once, so it is granted while
+    // fill_ready is low, and it must subtract its count once.
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      read_register(REG_SEMAPHORE + 5, data);
+      if (data[7:0] == 8'd1) break;
+    end
+    if (data[7:0] != 8'd1) fatal("the narrow GEMM never signalled SEMAPHORE5");
+    resent = 0;
+    for (int i = phase.fill_first; i < phase.fill_first + phase.fill_count && resent < 4; i++)
+      if (fill_beats[i][257:256] == 2'd3) resent_beats[resent++] = i;
+    if (resent < 4) fatal("scale_resume stages too few beats in banks 6 and 7");
+    waiting_beat = make_fill_beat({8{32'hB10C_5EED}}, 10'd1023, 1'b1, 1'b0, 0);
+    waiting_beat[267] = 1'b1;
+    waiting_beat[271:268] = 4'd12;
+    waiting_beat[279:272] = 8'd1;
+    @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      int i = resent_beats[k];
+      drive_fill_beat(make_fill_beat(fill_beats[i][255:0], fill_beats[i][265:256], k == 3, 1'b0, 0), taken);
+      if (!taken) error("a beat sent again was not taken");
+    end
+    drive_fill_beat(waiting_beat, taken);
+    if (!taken) error("the fill beat waiting on SEMAPHORE12 was not taken");
+    expect_register(REG_SEMAPHORE + 12, '1, 32'd199, "SEMAPHORE12 after a wait granted with the fill buffer full");
+    write_register(REG_SEMAPHORE + 12, 32'd0);
+
+    wait_results("narrow GEMM resumed and tall GEMM");
+    wait_idle("narrow GEMM resumed and tall GEMM");
+    check_final_semaphores("scale_resume");
+    check_final_error("scale_resume");
+    expect_register(REG_ERROR, '1, '0, "ERROR at the end");
+  endtask
+
   // main
   initial begin
     int seed;
@@ -1702,6 +1838,7 @@ module eland_tc_tb;
       "reg_reset": test_reg_reset();
       "special": test_special();
       "numerics": test_numerics();
+      "scale_resume": test_scale_resume();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 

@@ -18,7 +18,7 @@ WIDTHS = {"fill": 72, "cmd": 32, "res": 68}
 
 # regenerated on every run; workload and gemm_fp8 take the generator seconds
 QUICK = ["sparse_fp8", "sparse_fp4", "small_tiles", "preempt", "special", "small_gemm",
-         "malformed", "numerics"]
+         "malformed", "numerics", "scale_resume"]
 
 
 def lines(path):
