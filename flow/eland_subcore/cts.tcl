@@ -106,6 +106,84 @@ while {1} {
     estimate_parasitics -placement
 }
 
+# The builder's clustering left one leaf of the readout's result registers
+# with 30 flops along 115 um of the south edge, and the far ones saw 62.8 ps
+# of clock slew at TT against 60 ps (run 15). A leaf whose sinks spread over
+# more than 40 um (width plus height) is cut by x into groups of at most
+# 30 um. The group nearest the leaf buffer stays on it, and each other group
+# gets a buffer of the tree's type at its centre, fed from the leaf's own
+# parent net, so it keeps the leaf's depth.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_wide_leaves {master max_span group_span} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    foreach leaf [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+        set net [[$leaf findITerm Y] getNet]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks [list {*}[pin_centre $iterm] $iterm]
+            }
+        }
+        set xs [lmap sink $sinks {lindex $sink 0}]
+        set ys [lmap sink $sinks {lindex $sink 1}]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span <= $max_span * $dbu} continue
+        set groups {}
+        set group {}
+        foreach sink [lsort -integer -index 0 $sinks] {
+            if {[llength $group] && [lindex $sink 0] - [lindex $group 0 0] > $group_span * $dbu} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $sink
+        }
+        lappend groups $group
+        # the group whose centre lies nearest the leaf buffer keeps it
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set centres {}
+        set kept 0
+        set best 1e18
+        foreach group $groups {
+            set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set kept [llength $centres]
+            }
+            lappend centres [list $x $y]
+        }
+        set parent [[$leaf findITerm A] getNet]
+        for {set k 0} {$k < [llength $groups]} {incr k} {
+            if {$k == $kept} continue
+            set name [$leaf getName]_split_$k
+            set buffer [odb::dbInst_create $block $master $name]
+            lassign [lindex $centres $k] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $parent
+            set split_net [odb::dbNet_create $block ${name}_net]
+            $split_net setSigType CLOCK
+            [$buffer findITerm Y] connect $split_net
+            foreach sink [lindex $groups $k] {
+                [lindex $sink 2] connect $split_net
+            }
+            incr added
+        }
+        puts [format "cts: %s spread over %.1f um, cut into %d groups" [$leaf getName] [expr {$span / double($dbu)}] [llength $groups]]
+    }
+    return $added
+}
+puts "cts: [split_wide_leaves [[ord::get_db] findMaster $tree_buffer] 40 30] buffers added for wide leaves"
+
 # Each SRAM clock pin gets a buffer of its own, fed from the same net as the
 # nearest leaf buffer of the ungated tree, so that the pin sits at the depth
 # of the flops around it. A pin of 25 fF on a leaf net would slow that
@@ -140,11 +218,6 @@ proc ungated_leaf_buffers {} {
         }
     }
     return $leaves
-}
-
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set leaves [ungated_leaf_buffers]

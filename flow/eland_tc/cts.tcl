@@ -132,6 +132,14 @@ foreach pair [dict keys $pair_roots] {
     delete_clock [get_clocks clk_bank_pair_$pair]
 }
 
+# The builder leaves buffers over the partitions and banks, and legalizing
+# them moved some by up to 84 um. With the feeds below balanced before that,
+# the main tree's flops came 36 ps earlier than measured, and the issue and
+# trunk gates' flops about 50 ps before the mean. The tree is legalized
+# first, so the feeds are balanced against the tree as placed.
+global_connect
+detailed_placement -max_displacement {200 100}
+
 # Two more buffers ahead of the main tree, about 50 ps, let the spine below
 # reach u_subcore3 at the east end its insertion delay ahead of the top's
 # flops.
@@ -205,6 +213,26 @@ proc pin_of {iterm} {
 proc mean_arrival {iterms {corner slow}} {
     set times [dict values [clock_arrivals [lmap iterm $iterms {pin_of $iterm}] clk $corner]]
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+}
+
+# the flops' clock pins below a clock gate, through tree buffers
+proc gated_flop_iterms {gate} {
+    set iterms {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend iterms $iterm
+            } elseif {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $iterms
 }
 
 proc location {iterm} {
@@ -285,8 +313,10 @@ foreach iterm $partition_clock_pins {
 # flops' mean arrival. The banks hang on that buffer directly, and the
 # pair's root behind three delay buffers, so the banks are clocked about
 # 125 ps ahead of their request registers and about 20 ps ahead of the
-# write data, whose gates lost their balancing chains above.
-set pair_lead 200.0
+# write data, whose gates lost their balancing chains above. The lead
+# leaves room for the mean to fall by 20 ps or so once the feeds are
+# legalized, since the rounds can only add delay.
+set pair_lead 240.0
 set pair_root_delays 3
 proc ungated {inst} {
     set net [[$inst findITerm A] getNet]
@@ -300,31 +330,47 @@ proc ungated {inst} {
     return [expr {$net ne "NULL"}]
 }
 
-set taps {}
+# Taps come from the main tree only. The east and bank-pair trees hang on
+# feeds whose delay the rounds below still change.
+set tap_arrivals [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf|delaybuf|clock_root_delay)} [$inst getName]] || ![ungated $inst]} continue
+    if {![regexp {^((clkbuf|delaybuf)_.*_clk|clock_root_delay_[0-9]+)$} [$inst getName]] || ![ungated $inst]} continue
     set arrival [dict values [clock_arrivals [pin_of [$inst findITerm Y]] clk slow]]
-    if {[llength $arrival] && [lindex $arrival 0] * 1e12 <= $target - $pair_lead} {
-        lappend taps $inst
+    if {[llength $arrival]} {
+        dict set tap_arrivals $inst [expr {[lindex $arrival 0] * 1e12}]
     }
 }
-dict for {pair root} $pair_roots {
-    set bank_pins [dict get $bank_clock_pins $pair]
-    set xs [lmap iterm $bank_pins {lindex [location $iterm] 0}]
-    set ys [lmap iterm $bank_pins {lindex [location $iterm] 1}]
-    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+
+# The main tree's buffer nearest a point among those whose clock comes no
+# later than a given arrival in ps. A tap in the other strip is passed over
+# where both lie east of the staging region, since the wire would have to
+# go round a partition. In a trial the issue register's gate in the north
+# strip was fed from the south strip, 120 um away on placement estimates.
+proc nearest_tap {x y latest} {
+    set box [[[ord::get_db_block] findInst u_subcore0] getBBox]
     set nearest ""
     set best 1e18
-    foreach inst $taps {
+    dict for {inst arrival} $::tap_arrivals {
+        if {$arrival > $latest} continue
         lassign [$inst getLocation] tap_x tap_y
+        if {min($x, $tap_x) > [$box xMin]
+            && (($y >= [$box yMax]) != ($tap_y >= [$box yMax]) || ($y < [$box yMin]) != ($tap_y < [$box yMin]))} continue
         set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
         if {$distance < $best} {
             set best $distance
             set nearest $inst
         }
     }
-    set tap [[$nearest findITerm Y] getNet]
+    return $nearest
+}
+
+dict for {pair root} $pair_roots {
+    set bank_pins [dict get $bank_clock_pins $pair]
+    set xs [lmap iterm $bank_pins {lindex [location $iterm] 0}]
+    set ys [lmap iterm $bank_pins {lindex [location $iterm] 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set tap [[[nearest_tap $x $y [expr {$target - $pair_lead}]] findITerm Y] getNet]
     set buffer [add_buffer bank_clock_$pair $x $y $tap]
     set pair_net [[$buffer findITerm Y] getNet]
     foreach iterm $bank_pins {
@@ -342,13 +388,79 @@ dict for {pair root} $pair_roots {
     lappend feeds [list $buffer $tap $register_pins 0.0 0]
 }
 
-foreach round {1 2 3 4} {
+# Clock gates. The builder moves each gate to its flops' centre. In run 17
+# the gates of the issue register's and the trunk's B halves went to the
+# north strip east of the staging region, the main tree's leaf that fed
+# them was legalized into the south strip, and their flops came about
+# 160 ps before those of the A halves (setup -169.4 ps at SS, hold
+# -138.8 ps at FF on the paths between them). In trials that fed only the
+# gates whose flops lay more than 25 ps from the mean, others drifted that
+# far once the tree was legalized, and the command queue's inputs missed
+# hold. Every gate is therefore fed like a bank pair, through a buffer
+# beside it from the nearest net of the main tree that comes early enough,
+# and the rounds below bring its flops to the mean. The banks' write-data
+# gates keep the early clock given them above.
+set gate_feeds 0
+set fed_flops {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]
+        || [regexp {u_wdata\.u_gate} [$gate getName]]} continue
+    set flops [gated_flop_iterms $gate]
+    set flops_arrival [mean_arrival $flops]
+    set error [expr {$flops_arrival - $target}]
+    set depth [expr {$flops_arrival - [mean_arrival [list [$gate findITerm CLK]]]}]
+    lassign [$gate getLocation] x y
+    set source [nearest_tap $x $y [expr {$target - $depth - 60}]]
+    if {$source eq ""} {
+        puts "cts: no tree net early enough for [$gate getName], left as built"
+        continue
+    }
+    set tap [[$source findITerm Y] getNet]
+    set clock_pin [$gate findITerm CLK]
+    set buffer [add_buffer clock_gate_feed_$gate_feeds $x $y $tap]
+    $clock_pin connect [[$buffer findITerm Y] getNet]
+    lappend feeds [list $buffer $tap $flops 0.0 0]
+    incr gate_feeds
+    puts [format "cts: %s fed from %s, its flops %.1f ps from the mean, %.1f ps below the gate" \
+        [$gate getName] [$source getName] $error $depth]
+    lappend fed_flops {*}[lmap iterm $flops {[$iterm getInst] getName}]
+}
+if {$gate_feeds} {
+    set main_pins [lmap pin $main_pins {expr {[get_name [get_cells -of_objects $pin]] in $fed_flops ? [continue] : $pin}}]
+    set times [dict values [clock_arrivals $main_pins clk slow]]
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+    puts [format "cts: main tree's mean flop arrival %.1f ps without the fed gates' flops" $target]
+}
+
+# Four rounds, then four more once the new buffers are legalized and the
+# mean taken again. Trials measured the main tree's flops 19 to 24 ps
+# earlier after that legalization than before it.
+foreach round {1 2 3 4 legalize 5 6 7 8} {
+    if {$round eq "legalize"} {
+        global_connect
+        detailed_placement -max_displacement {200 100}
+        estimate_parasitics -placement
+        set times [dict values [clock_arrivals $main_pins clk slow]]
+        set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+        puts [format "cts: main tree's mean flop arrival %.1f ps once legalized" $target]
+        continue
+    }
     estimate_parasitics -placement
     set updated {}
     foreach feed $feeds {
         lassign $feed buffer tap sinks offset count
         set error [expr {[mean_arrival $sinks] + $offset - $target}]
         set wanted [expr {abs($error) < 12 ? $count : max(0, $count + round(-$error / 24.0))}]
+        # A feed that is late with no delay buffer left moves up the tree.
+        set driver [$tap getFirstOutput]
+        if {$error > 12 && $count == 0 && $driver ne "NULL"
+            && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set tap [[[$driver getInst] findITerm A] getNet]
+            [$buffer findITerm A] connect $tap
+            puts [format "cts: %s %.1f ps late, fed from %s instead" [$buffer getName] $error [$tap getName]]
+            lappend updated [list $buffer $tap $sinks $offset 0]
+            continue
+        }
         if {$wanted != $count} {
             set name [$buffer getName]
             for {set k 0} {$k < $count} {incr k} {
@@ -429,22 +541,7 @@ repair_timing -setup -setup_margin 20 -max_utilization 80 -verbose
 # and the gates were delayed far more than needed.
 
 proc gated_flop_clock_pins {gate} {
-    set pins {}
-    set nets [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master]} {
-                lappend pins [pin_of $iterm]
-            } elseif {[string match BUF* $master]} {
-                lappend nets [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-    return $pins
+    return [lmap iterm [gated_flop_iterms $gate] {pin_of $iterm}]
 }
 
 set delayed 0
