@@ -210,9 +210,9 @@ tracks and 13.40 free M6 tracks, 34.24 in all.
      - 30.70 um
      - 30.78 um (114 rows)
    * - South
-     - 343: result chain 257, status 4, scan 64 for the partitions and 16 for the top, scan enable and reset 2
-     - 18.22 um
-     - 18.36 um (68 rows)
+     - 347: result chain 257, status 4, scan 64 for the partitions and 20 for the top, scan enable and reset 2
+     - 18.43 um
+     - 18.63 um (69 rows)
 
 The register bus counts request, write, address (8), write data (32), read
 data (32) and acknowledge. The south count takes the whole result chain and
@@ -249,7 +249,7 @@ The partitions follow at a pitch of 144.576 um (the partition's 139.536 um
 and a 5 um channel, rounded up to the grid, which leaves 5.04 um), and the
 east end is 15 um. The channels carry no bus, because the trunk and the
 result chain have their strips. The die is therefore 787.050 um wide and
-18.36 + 114.48 + 30.78 = 163.62 um high (aspect 4.81, 128,777 um2, against
+18.63 + 114.48 + 30.78 = 163.89 um high (aspect 4.80, 128,990 um2, against
 the 130,000 um2 planned). ``flow/eland_tc/floorplan_plan.py`` prints this
 derivation from the partition's abstract, so a new abstract moves the
 floorplan without edits.
@@ -260,18 +260,20 @@ floorplan without edits.
    * - Item
      - Value
    * - Die
-     - 787.050 x 163.620 um, core 1.08 um inside the die, 598 rows
+     - 787.050 x 163.890 um, core 1.08 um inside the die, 599 rows
    * - ``u_subcore0`` to ``u_subcore3``
-     - x = 198.768, 343.344, 487.920, 632.496 um, y = 18.360 um, R0
+     - x = 198.768, 343.344, 487.920, 632.496 um, y = 18.630 um, R0
    * - Banks 0 to 7
      - pairs at x = 2.016, 49.920, 97.872, 145.824 um (west bank MY) with
-       the east bank 28.704 um further, y = 78.528 um
+       the east bank 28.704 um further, y = 78.768 um
    * - Macro halo
      - 2 um, where rows are cut
 
 Runs 8 to 14 were built on the 133.92 um partition core, and the top's runs
 11 and 13 on a partition of 136.08 x 114.48 um at a pitch of 141.120 um and
-a die of 773.226 x 163.620 um (aspect 4.73).
+a die of 773.226 x 163.620 um (aspect 4.73), with the south strip sized
+for 16 top scan bits. Runs up to 17 kept that strip, 0.27 um lower than
+the 20 bits that the top has had since run 13 need.
 
 Clocks and modes
 ----------------

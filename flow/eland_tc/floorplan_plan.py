@@ -53,7 +53,7 @@ REGISTER_BUS = {"request": 1, "write": 1, "address": 8, "write data": 32, "read 
 RESULT_CHAIN = 256 + 1
 STATUS_BUSY = 4
 SCAN_PARTITIONS = 4 * (8 + 8)
-SCAN_TOP = 8 + 8
+SCAN_TOP = 10 + 10
 SCAN_ENABLE_AND_RESET = 2
 
 
