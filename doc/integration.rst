@@ -20,9 +20,11 @@ Outline
 -------
 
 The outline below is the one that the flow derives from the partition's
-137.376 um core, as run 17 built it. The top's runs 11 and 13 were built on
-the partition's earlier 133.92 um core, with a 773.226 x 163.620 um die,
-and their figures belong to that outline.
+137.376 um core and the strips' bit counts, as run 20 built it. The top's
+runs 11 and 13 were built on the partition's earlier 133.92 um core, with a
+773.226 x 163.620 um die, and run 17 on a 787.050 x 163.620 um die whose
+south strip was sized for 16 top scan bits. Their figures belong to those
+outlines.
 
 .. list-table::
    :header-rows: 1
@@ -30,13 +32,13 @@ and their figures belong to that outline.
    * - Item
      - Value
    * - Die
-     - 787.050 x 163.620 um (128,777 um2), core 1.08 um inside, rows of 0.27 um
+     - 787.050 x 163.890 um (128,990 um2), core 1.08 um inside, rows of 0.27 um
    * - Partitions ``u_subcore0`` to ``u_subcore3``
      - 139.536 x 114.48 um each, R0, at x = 198.768, 343.344, 487.920,
-       632.496 um and y = 18.360 um
+       632.496 um and y = 18.630 um
    * - Staging banks 0 to 7 (fakeram_256x128)
      - pairs at x = 2.016, 49.920, 97.872, 145.824 um (west bank MY) with the
-       east bank 28.704 um further, y = 78.528 um
+       east bank 28.704 um further, y = 78.768 um
    * - Signal routing
      - M2 to M7 at the top, M2 to M6 inside a partition, M1 for cell pins and
        rails
@@ -117,10 +119,10 @@ the top's build folder).
      - Bumps
      - Columns at x
      - Rows at y
-   * - 787.050 um (now derived, not built)
+   * - 787.050 x 163.890 um (run 20)
      - 16 x 3, 24 VDD and 24 VSS
      - 18.525 um and every 50 um to 768.525 um
-     - 31.81, 81.81, 131.81 um
+     - 31.945, 81.945, 131.945 um
    * - 773.226 um (runs 11 and 13)
      - 15 x 3, 23 VDD and 22 VSS
      - 36.613 um and every 50 um to 736.613 um

@@ -190,6 +190,16 @@ fakeregfile_128x64) are estimates.
      - 0 (router)
      - 46,926 cells after global route, 787.05 x 163.62 um die
      - `Top with bank input registers`_
+   * - 19
+     - eland_tc tree stage on run 17's scan database (trials)
+     - clock tree and its repair
+     - -1.6 (SS, tree)
+     - -1.6
+     - +4.2 (FF, tree)
+     - not run
+     - not run
+     - flop skew 103.6 ps at SS against 157.8 in run 17
+     - `Top clock gates fed from the tree`_
 
 First synthesis and DOT_LENGTH
 ------------------------------
@@ -1061,3 +1071,81 @@ Against run 13's sign-off (setup -153.4 ps, hold -34.3 ps at FF, shift
 hold -56.3 ps), the shift hold is mended and the banks are no longer in
 the list, while the issue register's late gate and the trunk into
 ``u_subcore3`` are worse. Run 17 had no sign-off run and no flat timing.
+
+Top clock gates fed from the tree
+---------------------------------
+
+Run 19 is a set of trials of the top's tree stage alone, each on run 17's
+scan database with run 15's final partition views, at four threads in a
+folder of their own. Run 17's issue register and trunk B halves had missed
+setup by 169.4 ps and hold by 138.8 ps at FF after routing. The trials
+showed why: the tree builder moves each clock gate to the centre of its
+flops, which put those two gates in the north strip over ``u_subcore0``,
+and the leaf that fed them was legalized into the south strip. Their flops
+came 50 ps before the A halves' right after the tree, and the 120 um wire
+into an ICGx1 made it 160 ps after routing.
+
+Each trial changed one thing and was judged on the flop arrivals by clock
+gate and the slack after the tree's repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Setup SS
+     - Hold SS
+     - Hold FF
+     - Found
+   * - run 17
+     - as built
+     - -3.1
+     - +16.9
+     - +1.6
+     - flop skew 157.8 ps, issue B flops 49 ps before issue A
+   * - 1
+     - gates more than 25 ps off the mean fed from the main tree
+     - -2.9
+     - +11.0
+     - +1.9
+     - none flagged for issue B; the mean fell 36 ps once the builder's
+       buffers were legalized
+   * - 3
+     - tree legalized before the feeds
+     - +0.4
+     - -2.2
+     - -11.4
+     - issue B fed from a leaf in the south strip
+   * - 4
+     - taps only in the gate's own strip
+     - -20.1
+     - -2.9
+     - -14.0
+     - the mean fell 24 ps more when the feeds were legalized
+   * - 5
+     - feeds balanced again after their legalization
+     - -22.8
+     - +0.9
+     - -10.0
+     - bank feeds 25 to 44 ps late with no delay buffer left
+   * - 6
+     - earlier taps for bank pairs and gates
+     - -8.9
+     - -10.7
+     - -17.9
+     - unfed command queue gates drifted late, port hold missed
+   * - 8
+     - every gate fed, a late feed moves up the tree
+     - -1.6
+     - +8.8
+     - +4.2
+     - flop skew 103.6 ps
+
+Trial 2 tapped the east trees, whose delay the balancing rounds still
+change, and was stopped; trial 7 was replaced by trial 8 before it ended.
+Trial 8 is what ``flow/eland_tc/cts.tcl`` now does (56a1c06). Every clock
+gate but the banks' write-data gates has a buffer beside it, fed from the
+main tree in its own strip, and the balancing rounds run again once the
+new buffers are legalized. Its worst remaining hold paths at FF are the
+command queue's and fill unit's input ports, whose gated flops spread over
+the staging region.

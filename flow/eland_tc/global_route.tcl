@@ -13,6 +13,14 @@ set_global_routing_layer_adjustment M4-$::top_max_routing_layer 0.05
 pin_access
 global_route -congestion_report_file $build_dir/global_route_congestion.rpt -verbose
 
+# The port budgets count from the flop at the mean clock arrival, which the
+# constraints pick when they are read. Read before any parasitics, they
+# picked a bank write-data flop that came 127 ps after the mean once the
+# routes were estimated, and run 20's repair chased a setup miss of 250 ps
+# on the command inputs that was not there. They are read again on the
+# routed estimates.
+estimate_parasitics -global_routing
+read_sdc constraints/eland_tc.func.sdc
 estimate_parasitics -global_routing
 report_corner_timing $build_dir/global_route_timing.rpt {slow fast}
 

@@ -30,6 +30,12 @@ source $::asap7_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::top_min_routing_layer-$::top_max_routing_layer \
     -clock $::top_min_clock_layer-$::top_max_routing_layer
+# again on placement estimates, so that the port budgets count from the
+# flop at the mean arrival with its wires
+estimate_parasitics -placement
+suppress_msg 1521
+read_sdc constraints/eland_tc.shift.sdc
+unsuppress_msg 1521
 estimate_parasitics -placement
 report_corner_timing $build_dir/cts_shift_before.rpt {slow fast}
 
