@@ -359,6 +359,19 @@ partitions were legalized into the south strip, and leaves 60 to 90 um from
 their flops gave up to 107 ps of clock slew at TT against 60 ps. Each strip
 now has a tree of its own, rooted at the centre of its flops.
 
+The tree builder moves each clock gate to the centre of its flops. In run
+17 that put the gates of the issue register's and the trunk's B halves in
+the north strip over ``u_subcore0``, fed from a main-tree leaf that was
+legalized into the south strip, and after routing their flops came about
+160 ps before the A halves'. The builder's buffers are now legalized first,
+and then every clock gate but the banks' write-data gates is fed like a
+bank pair, through a buffer beside it from the nearest main-tree net in the
+same strip that comes early enough. The delay buffers of all feeds are set
+over four rounds, the new buffers are legalized, the mean is taken again
+and four more rounds follow, because legalizing moved the flops' mean by
+about 20 ps in trials. A feed that is still late with no delay buffer left
+moves one level up the tree (run 19).
+
 A clock gate's own clock comes one subtree ahead of its flops, about 150 ps,
 while a port's budget counts from the flops' mean arrival, so the command
 queue's gates, whose enables come from ``cmd_valid``, missed setup by about
@@ -367,7 +380,12 @@ paths from its flops allow. ``reg_clk`` has its own tree from its pin, with
 delay buffers there that bring its flops to the main tree's mean arrival.
 
 After the tree the constraints are read again with ``clock_tree_built``
-set, so that the port budgets count from the mean arrival. Setup is
+set, so that the port budgets count from the mean arrival. The flop at the
+mean is picked when the constraints are read, so every stage reads them
+once its wires are estimated. The global-route stage read them before its
+parasitics in run 20's first attempt, took a bank write-data flop that came
+127 ps after the mean on the routed estimates as the reference, and
+chased a setup miss that was not there. Setup is
 repaired, then hold with the HB delay cells freed and a 10 ps margin,
 because flat timing reads a partition's hold 4 to 6 ps worse than its view
 does, then slew and load, then hold once more.

@@ -31,9 +31,11 @@ report_corner_timing $build_dir/eco_before_timing.rpt {slow fast}
 # Slacks are in ps, the unit of the SDC.
 set setup_short [expr {[sta::worst_slack -max] < 25}]
 set hold_short [expr {[sta::worst_slack -min] < 8}]
-if {!$setup_short && !$hold_short} {
+set slew_over [sta::max_slew_violation_count]
+puts "eco: $slew_over pins over their slew limit"
+if {!$setup_short && !$hold_short && $slew_over == 0} {
     report_corner_timing $build_dir/eco_after_timing.rpt {slow fast}
-    puts "eco: setup and hold met, routing unchanged"
+    puts "eco: setup, hold and slew met, routing unchanged"
     write_db $build_dir/eco.odb
     exit
 }
@@ -48,6 +50,14 @@ foreach inst [$block getInsts] {
 # A Vt swap outside an incremental global route crashed in the router's
 # database callback (signal 11 in addDirtyNet, run 15).
 global_route -start_incremental
+
+# Slew on the extracted wires, first, while every net still has its global
+# route. The route stage repairs it on global-route estimates, and in run 18
+# a placement buffer's net of 82 loads came out 8 ps over the 0.32 ns limit
+# at FF once extracted. After the hold repair the new cells' nets have no
+# global route yet, and repair_design stopped on them (RSZ-0074).
+repair_design -slew_margin 10 -max_utilization 85
+puts "eco: [sta::max_slew_violation_count] pins over their slew limit after repair"
 if {$setup_short} {
     repair_timing -setup -setup_margin 25 -sequence vt_swap -max_utilization 85
 }
@@ -58,6 +68,7 @@ if {$hold_short} {
     repair_timing -hold -hold_margin 8 -setup_margin 0 -max_utilization 85 -verbose
 }
 set_dont_use $delay_cells
+
 
 set locked {}
 foreach inst [$block getInsts] {
