@@ -452,11 +452,11 @@ read once for each copy, as ``make flat-timing`` reads them.
 Known limits
 ------------
 
-The partition as built in run 15 passes every sign-off check but its
-clock-pin slew (62.8 ps at TT against 60 ps on 7 pins). The top was last signed
-off as built in run 13 (``SIGNOFF FAIL``), and ``signoff/pending`` lists
-its open figures. Run 17 rebuilt the top with the changes below but was not
-signed off. Each row names the run that made its figure.
+The partition as built in run 21 is signed off (``SIGNOFF PASS``). The top
+was last signed off as built in run 13 (``SIGNOFF FAIL``), and
+``signoff/pending`` lists its open figures. Runs 17 and 20 rebuilt the top
+with the changes below; run 20's flow timing after routing is given where
+it is newer. Each row names the run that made its figure.
 
 .. list-table::
    :header-rows: 1
@@ -470,24 +470,27 @@ signed off. Each row names the run that made its figure.
      - -153.4 ps at SS on 119 endpoints, ``u_fill_unit.write_slot`` through
        the bank write-data select into ``wd_in`` of banks 1 and 3
      - 13
-     - Bank input registers in each bank's wrapper, in the pair's channel
-       (built in run 17, whose flow timing after global routing misses by
-       62.3 ps on the trunk to ``u_subcore3`` and 56.5 ps into the issue
-       register)
+     - Bank input registers in each bank's wrapper, in the pair's channel,
+       and every clock gate fed from the tree. Run 20's extracted flow
+       timing misses by 129.2 ps on the trunk into ``u_subcore3``, whose
+       launch clock comes 90 ps after the flops' mean once routed; the
+       banks are no longer among the worst paths
    * - Top hold
      - -34.3 ps at FF (46 endpoints) and -11.3 ps at TT on bank 0's address
        pins from ``u_engine.bank_addr``
      - 13
      - Bank input registers, and one clock feed buffer for each bank pair;
-       in run 17 no hold cell drives a bank pin, but the issue register's
-       clock gate comes 220 ps late at FF after global routing
+       in run 20 no hold cell drives a bank pin, and the extracted flow
+       timing misses hold by 36.8 ps at FF inside the ``reg_clk`` register
+       port and by 26 ps on ``cmd_data`` into the command queue
    * - Top hold in shift
      - -37.3 ps at SS, -48.6 ps at TT and -56.3 ps at FF from
        ``u_register_port.core_rdata`` (``clk``) into ``reg_rdata``
        (``reg_clk``)
      - 13
-     - Hold repair with the shift constraints after the clock tree (run 17:
-       +3.7 ps at FF after the tree)
+     - Hold repair with the shift constraints after the clock tree (run 20:
+       +1.1 ps at FF after the tree, -8.2 ps at FF after routing besides
+       the register port)
    * - Slew
      - 27 pins over at SS, worst ``u_subcore3/issue_a_data[119]`` at
        0.242 ns against the partition pin's 0.1 ns and ``hold24170/Y`` at
@@ -511,8 +514,7 @@ signed off. Each row names the run that made its figure.
        LEF pins of an SRAM inside a hardened partition, so the pads stand
        alone there. The partition's own DRC, which draws those pins, passes.
      - 13, 14 and 15
-     - None. This is a limit of the sign-off command; not run again on run
-       17.
+     - None. This is a limit of the sign-off command (runs 13 to 15).
    * - SRAM views
      - Typical only, with no layout
      - all
