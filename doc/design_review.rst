@@ -171,10 +171,11 @@ exists and passes, and the status column says which rows are still open.
        sign-off.
      - Early static IR with the partition current map; the combined IR
        of both levels by location (``make combined-ir``)
-     - open until the combined run on the final databases of both levels
-       (on top run 13 with partition run 14 it reads VDD 2.47% and VSS
-       2.30% at 1.25 x, the worst points on accumulator SRAMs; an estimate
-       on the SRAMs' typical-only views)
+     - closed on top run 20 with partition run 18, the pair that ``make
+       signoff`` built and signed off together: VDD 17.31 mV (2.47%) and
+       VSS 15.71 mV (2.24%) at 1.25 x against 3%, the worst points on
+       accumulator SRAMs; an estimate on the SRAMs' typical-only views.
+       Run 21's grid and power are run 18's
    * - R4
      - It was not stated whether a fill's wait consumes the count, so a fill
        could overwrite operands that a GEMM reads, or the port could hang.

@@ -144,20 +144,20 @@ as densely.
      - Run
    * - Power, whole block
      -
-     - 284.6 mW, of which 51.1 mW in each partition
-     - runs 13 and 14
+     - 287.6 mW, of which 51.1 mW in each partition
+     - runs 20 and 18
    * - Partition drop, VDD and VSS
      - 0.4%
-     - 0.22%, 0.19%
-     - run 14
+     - 0.34%, 0.22%
+     - run 21
    * - Top drop from the bumps, VDD and VSS
      - 2.0%
-     - 1.17%, 1.73% (12.1 mV on VSS at the bank clock buffers)
-     - run 13
-   * - Both levels at 1.25 times the power
+     - 1.43%, 1.36% (10.0 mV on VDD at a bank clock feed)
+     - run 20
+   * - Both levels by location at 1.25 times the power
      - 3%
-     - VDD 1.74%, VSS 2.40%
-     - runs 13 and 14
+     - VDD 2.47%, VSS 2.24% (17.3 mV on an accumulator SRAM)
+     - runs 20 and 18
 
 The drop is quoted against the 0.7 V that the sign-off's IR check uses. These
 are estimates, because the SRAMs' power rests on typical-only views.
@@ -514,7 +514,9 @@ it is newer. Each row names the run that made its figure.
        LEF pins of an SRAM inside a hardened partition, so the pads stand
        alone there. The partition's own DRC, which draws those pins, passes.
      - 13, 14 and 15
-     - None. This is a limit of the sign-off command (runs 13 to 15).
+     - None. This is a limit of the sign-off command (runs 13 to 15, and
+       2,161 markers in run 20, every one over an SRAM inside a partition
+       copy).
    * - SRAM views
      - Typical only, with no layout
      - all

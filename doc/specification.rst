@@ -448,7 +448,8 @@ the peak workload's power. Static drop is linear in the load, so that is
 2.4% at 1.0 times. The top takes 2.0% of it, from the bumps to the
 partitions' pins and the top's cells, and a partition takes 0.4%, from its
 pins to its cells and SRAMs. Each level's sign-off checks its own share at
-1.0 times. Run 14's partition reads VDD 0.22% and VSS 0.19%, and run 13's
-top from the bumps VDD 1.17% and VSS 1.73%, so both levels together read
-1.74% and 2.40% at 1.25 times. These are estimates, because the SRAMs'
-power rests on typical-only views.
+1.0 times. Run 21's partition reads VDD 0.34% and VSS 0.22%, and run 20's
+top from the bumps VDD 1.43% and VSS 1.36%. Added by location, with each
+partition copy loaded where its cells and SRAMs stand, both levels
+together read VDD 2.47% and VSS 2.24% at 1.25 times (runs 20 and 18).
+These are estimates, because the SRAMs' power rests on typical-only views.

@@ -73,6 +73,16 @@ from = ["u_register_port.core_rdata"]
 to = ["u_register_port.reg_rdata"]
 reason = "held by the core until the request falls, and taken by the register side when the synchronized acknowledge rises"
 
+# The partitions' scan inputs pass a register stage at the top. The
+# functional constraints leave scan_in untimed, since no transfer happens
+# on it there, so the sign-off takes it as asynchronous in that mode.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["subcore_scan_in"]
+modes = ["func"]
+reason = "scan input, read by the partitions' scan flops only while scan_en is 1, which the functional mode holds at 0"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
