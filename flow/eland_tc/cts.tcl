@@ -52,6 +52,32 @@ puts "cts: [llength [concat {*}[dict values $bank_clock_pins]]] bank,\
     [llength [concat {*}[dict values $register_clock_pins]]] bank register,\
     [llength $partition_clock_pins] partition and [llength $east_flop_pins] east flop clock pins set aside"
 
+# The register clock's flops lie in both strips and beside u_subcore0, and
+# the builder hung those of the south strip on a leaf in the north strip,
+# 128 um away down a partition channel (180 ps of clock slew at SS in a
+# trial, 288 ps at TT in run 20). They get one tree for each place they lie
+# in, below roots that are fed from the reg_clk pin like the east trees.
+set reg_clock_net [[$block findBTerm reg_clk] getNet]
+set reg_groups [dict create]
+set core_box [$block getCoreArea]
+set west_edge [[[$block findInst u_subcore0] getBBox] xMin]
+foreach iterm [$reg_clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set box [[$block findInst u_subcore0] getBBox]
+    if {$y >= [$box yMax]} {
+        set group north
+    } elseif {$y < [$box yMin]} {
+        set group south
+    } elseif {$x < $west_edge} {
+        set group west
+    } else {
+        set group east
+    }
+    dict lappend reg_groups $group $iterm
+    $iterm disconnect
+}
+
 proc add_buffer {name x y input} {
     set buffer [odb::dbInst_create [ord::get_db_block] $::tree_master $name]
     $buffer setLocation $x $y
@@ -63,6 +89,98 @@ proc add_buffer {name x y input} {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     return $buffer
+}
+
+# Feeds run as chains of tree buffers, one every 60 um along the strips and
+# channels. In run 20 one relay drove the north strip's east tree through
+# 135 ps of wire that placement had estimated far shorter, because the route
+# went round the partitions. A chain's legs follow the given points.
+# Returns the chain's buffers and its output net.
+set feed_step 60
+proc add_repeaters {name input points} {
+    set step [expr {$::feed_step * $::dbu}]
+    set buffers {}
+    lassign [lindex $points 0] x0 y0
+    set travelled 0
+    foreach point [lrange $points 1 end] {
+        lassign $point x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        while {$length > 0 && $travelled + $step < $length} {
+            set travelled [expr {$travelled + $step}]
+            set x [expr {round($x0 + ($x1 - $x0) * double($travelled) / $length)}]
+            set y [expr {round($y0 + ($y1 - $y0) * double($travelled) / $length)}]
+            set buffer [add_buffer ${name}_repeat_[llength $buffers] $x $y $input]
+            set input [[$buffer findITerm Y] getNet]
+            lappend buffers $buffer
+        }
+        set travelled [expr {$travelled - $length}]
+        set x0 $x1
+        set y0 $y1
+    }
+    return [list $buffers $input]
+}
+
+# A feed is a buffer beside its sinks, named for the feed, driven from a
+# tap of the tree through delay buffers at the tap and a chain to the feed
+# buffer. Its delay buffers and chain are built again whenever its tap or
+# delay count changes. Feeds with fixed legs have them in feed_routes.
+set feed_cells [dict create]
+set feed_routes [dict create]
+proc build_feed {name tap count} {
+    if {[dict exists $::feed_cells $name]} {
+        foreach inst [dict get $::feed_cells $name] {
+            set net [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+    }
+    set feed [[ord::get_db_block] findInst $name]
+    lassign [$feed getLocation] x y
+    lassign [source_location $tap] tap_x tap_y
+    set cells {}
+    set input $tap
+    for {set k 0} {$k < $count} {incr k} {
+        set buffer [add_buffer ${name}_delay_$k $tap_x $tap_y $input]
+        set input [[$buffer findITerm Y] getNet]
+        lappend cells $buffer
+    }
+    if {[dict exists $::feed_routes $name]} {
+        set points [dict get $::feed_routes $name]
+    } else {
+        set points [feed_points $tap $x $y]
+    }
+    lassign [add_repeaters $name $input [lrange $points 0 end-1]] repeaters input
+    [$feed findITerm A] connect $input
+    dict set ::feed_cells $name [concat $cells $repeaters]
+}
+
+proc add_feed {name x y tap {points {}}} {
+    set feed [add_buffer $name $x $y ""]
+    if {[llength $points]} {
+        dict set ::feed_routes $name $points
+    }
+    build_feed $name $tap 0
+    return $feed
+}
+
+# Where a net's clock comes from: its driving cell, or the clock pin
+proc source_location {net} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        return [[$driver getInst] getLocation]
+    }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    return [list [$box xMin] [$box yMin]]
+}
+
+# Two legs from a tap to a sink. The upright leg runs at the western of the
+# two points, since east of the staging region it would cross a partition.
+proc feed_points {net x y} {
+    lassign [source_location $net] tap_x tap_y
+    if {$tap_x <= $x} {
+        return [list [list $tap_x $tap_y] [list $tap_x $y] [list $x $y]]
+    }
+    return [list [list $tap_x $tap_y] [list $x $tap_y] [list $x $y]]
 }
 
 # The east flops are built beside the main tree, in one tree for each strip
@@ -118,6 +236,21 @@ dict for {pair iterms} $register_clock_pins {
     dict set pair_roots $pair $root
 }
 
+set reg_roots [dict create]
+dict for {group iterms} $reg_groups {
+    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set root [add_buffer reg_clock_${group}_root $x $y ""]
+    foreach iterm $iterms {
+        $iterm connect [[$root findITerm Y] getNet]
+    }
+    create_clock -name clk_reg_$group -period 10000 [get_pins reg_clock_${group}_root/Y]
+    dict set reg_roots $group $root
+    puts "cts: reg_clk $group tree, [llength $iterms] clock pins"
+}
+
 # One buffer type at every level, and buffers every 25 um with clusters of
 # at most 30 um, as in the partition. With the builder's defaults run 11's
 # east tree had leaves of 8 flops spread along the strips, at 224 ps of
@@ -130,6 +263,9 @@ foreach strip [dict keys $east_roots] {
 }
 foreach pair [dict keys $pair_roots] {
     delete_clock [get_clocks clk_bank_pair_$pair]
+}
+foreach group [dict keys $reg_roots] {
+    delete_clock [get_clocks clk_reg_$group]
 }
 
 # The builder leaves buffers over the partitions and banks, and legalizing
@@ -152,9 +288,8 @@ foreach iterm $tree_loads {
     $iterm connect $input
 }
 
-# Each east root is fed from the clock pin through a relay buffer in the
-# partition channel nearest the pin, halfway up the die, so that no wire of
-# the feed runs more than about half the die's height and width.
+# Each east root is fed from the clock pin through a chain, which for the
+# north strip runs up the partition channel nearest the pin.
 set channel_xs {}
 foreach west {u_subcore0 u_subcore1 u_subcore2} east {u_subcore1 u_subcore2 u_subcore3} {
     lappend channel_xs [expr {([[[$block findInst $west] getBBox] xMax] + [[[$block findInst $east] getBBox] xMin]) / 2}]
@@ -165,17 +300,17 @@ foreach x $channel_xs {
         set relay_x $x
     }
 }
-set relay_y [expr {([$partition_box yMin] + [$partition_box yMax]) / 2}]
 set east_feeds {}
 dict for {strip root} $east_roots {
     lassign [$root getLocation] x y
     if {$strip eq "north"} {
-        set relay [add_buffer clock_east_${strip}_relay $relay_x $relay_y $clock_net]
+        set points [list [list $root_x $root_y] [list $relay_x $root_y] [list $relay_x $y] [list $x $y]]
     } else {
-        set relay [add_buffer clock_east_${strip}_relay [expr {($x + $root_x) / 2}] $root_y $clock_net]
+        set points [list [list $root_x $root_y] [list $x $root_y] [list $x $y]]
     }
+    set relay [add_feed clock_east_${strip}_relay $x $y $clock_net $points]
     [$root findITerm A] connect [[$relay findITerm Y] getNet]
-    lappend east_feeds [list $relay $clock_net [dict get $east_groups $strip] 0.0 0]
+    lappend east_feeds [list clock_east_${strip}_relay $clock_net [dict get $east_groups $strip] 0.0 0]
 }
 
 # The builder balanced each bank's write-data gate with a chain of delay
@@ -211,7 +346,11 @@ proc pin_of {iterm} {
 }
 
 proc mean_arrival {iterms {corner slow}} {
-    set times [dict values [clock_arrivals [lmap iterm $iterms {pin_of $iterm}] clk $corner]]
+    set pins [lmap iterm $iterms {pin_of $iterm}]
+    set times [dict values [clock_arrivals $pins clk $corner]]
+    if {![llength $times]} {
+        set times [dict values [clock_arrivals $pins reg_clk $corner]]
+    }
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
 }
 
@@ -245,6 +384,24 @@ set main_pins [lmap pin [flop_clock_pins] {expr {[get_name [get_cells -of_object
 set times [dict values [clock_arrivals $main_pins clk slow]]
 set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
 puts [format "cts: main tree built, mean flop arrival %.1f ps at the slow corner" $target]
+
+# Every clock gate but the banks' write-data gates is fed below (see Clock
+# gates), so the target is the mean of the other flops. Taken after the
+# bank pairs were fed, it fell by 80 ps in a trial and left their feeds late.
+set fed_gates {}
+set fed_flops [dict create]
+foreach gate [$block getInsts] {
+    if {[string match ICG* [[$gate getMaster] getName]] && ![regexp {u_wdata\.u_gate} [$gate getName]]} {
+        lappend fed_gates $gate
+        foreach iterm [gated_flop_iterms $gate] {
+            dict set fed_flops [[$iterm getInst] getName] 1
+        }
+    }
+}
+set main_pins [lmap pin $main_pins {expr {[dict exists $fed_flops [get_name [get_cells -of_objects $pin]]] ? [continue] : $pin}}]
+set times [dict values [clock_arrivals $main_pins clk slow]]
+set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+puts [format "cts: mean arrival %.1f ps at the flops outside the fed gates" $target]
 
 # A partition's view gives the insertion delay from its pin to its flops,
 # so its pin must see the clock that much ahead of the top's flops.
@@ -302,9 +459,29 @@ set feeds $east_feeds
 foreach iterm $partition_clock_pins {
     lassign [location $iterm] x y
     set tap [spine_tap $x]
-    set buffer [add_buffer clock_[[$iterm getInst] getName] $x $y $tap]
+    set name clock_[[$iterm getInst] getName]
+    set buffer [add_feed $name $x $y $tap]
     $iterm connect [[$buffer findITerm Y] getNet]
-    lappend feeds [list $buffer $tap [list $iterm] $insertion 0]
+    lappend feeds [list $name $tap [list $iterm] $insertion 0]
+}
+
+# Register clock. In shift the tester pulses reg_clk and clk together, and
+# run 11's functional paths from reg_clk flops into the east tree's clk
+# flops missed hold there by 185 ps, the gap between the two trees. So the
+# reg_clk trees are balanced to the main tree's arrival too. Their chains
+# run from the pin up or down the die's east end and along a strip.
+set reg_pin_box [[$block findBTerm reg_clk] getBBox]
+set reg_column_x [expr {[$core_box xMax] - 2 * $dbu}]
+set north_y [expr {([$partition_box yMax] + [$core_box yMax]) / 2}]
+set south_y [expr {([$partition_box yMin] + [$core_box yMin]) / 2}]
+dict for {group root} $reg_roots {
+    lassign [$root getLocation] x y
+    set strip_y [expr {$group eq "north" ? $north_y : $south_y}]
+    set points [list [list [$reg_pin_box xMin] [$reg_pin_box yMin]] [list $reg_column_x [$reg_pin_box yMin]] \
+        [list $reg_column_x $strip_y] [list $x $strip_y] [list $x $y]]
+    set feed [add_feed reg_clock_${group}_feed $x $y $reg_clock_net $points]
+    [$root findITerm A] connect [[$feed findITerm Y] getNet]
+    lappend feeds [list reg_clock_${group}_feed $reg_clock_net [dict get $reg_groups $group] 0.0 0]
 }
 
 # Each bank pair is fed through a buffer in its channel, beside the banks'
@@ -346,22 +523,31 @@ foreach inst [$block getInsts] {
 # where both lie east of the staging region, since the wire would have to
 # go round a partition. In a trial the issue register's gate in the north
 # strip was fed from the south strip, 120 um away on placement estimates.
+# The chain to the sink is taken at 0.5 ps a micron. Where no tap is early
+# enough with it, the nearest one early enough without it is taken, and the
+# rounds below move the feed up the tree if it comes late.
+set chain_delay_per_um 0.5
 proc nearest_tap {x y latest} {
     set box [[[ord::get_db_block] findInst u_subcore0] getBBox]
-    set nearest ""
-    set best 1e18
-    dict for {inst arrival} $::tap_arrivals {
-        if {$arrival > $latest} continue
-        lassign [$inst getLocation] tap_x tap_y
-        if {min($x, $tap_x) > [$box xMin]
-            && (($y >= [$box yMax]) != ($tap_y >= [$box yMax]) || ($y < [$box yMin]) != ($tap_y < [$box yMin]))} continue
-        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $inst
+    foreach per_um [list $::chain_delay_per_um 0] {
+        set nearest ""
+        set best 1e18
+        dict for {inst arrival} $::tap_arrivals {
+            lassign [$inst getLocation] tap_x tap_y
+            if {min($x, $tap_x) > [$box xMin]
+                && (($y >= [$box yMax]) != ($tap_y >= [$box yMax]) || ($y < [$box yMin]) != ($tap_y < [$box yMin]))} continue
+            set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+            if {$arrival + $per_um * $distance / $::dbu > $latest} continue
+            if {$distance < $best} {
+                set best $distance
+                set nearest $inst
+            }
+        }
+        if {$nearest ne ""} {
+            return $nearest
         }
     }
-    return $nearest
+    return ""
 }
 
 dict for {pair root} $pair_roots {
@@ -371,7 +557,7 @@ dict for {pair root} $pair_roots {
     set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     set tap [[[nearest_tap $x $y [expr {$target - $pair_lead}]] findITerm Y] getNet]
-    set buffer [add_buffer bank_clock_$pair $x $y $tap]
+    set buffer [add_feed bank_clock_$pair $x $y $tap]
     set pair_net [[$buffer findITerm Y] getNet]
     foreach iterm $bank_pins {
         $iterm connect $pair_net
@@ -385,7 +571,7 @@ dict for {pair root} $pair_roots {
     set register_pins [lmap iterm [dict get $register_clock_pins $pair] {
         expr {[string match SDFH* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
     }]
-    lappend feeds [list $buffer $tap $register_pins 0.0 0]
+    lappend feeds [list bank_clock_$pair $tap $register_pins 0.0 0]
 }
 
 # Clock gates. The builder moves each gate to its flops' centre. In run 17
@@ -401,10 +587,7 @@ dict for {pair root} $pair_roots {
 # and the rounds below bring its flops to the mean. The banks' write-data
 # gates keep the early clock given them above.
 set gate_feeds 0
-set fed_flops {}
-foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]
-        || [regexp {u_wdata\.u_gate} [$gate getName]]} continue
+foreach gate $fed_gates {
     set flops [gated_flop_iterms $gate]
     set flops_arrival [mean_arrival $flops]
     set error [expr {$flops_arrival - $target}]
@@ -417,20 +600,31 @@ foreach gate [$block getInsts] {
     }
     set tap [[$source findITerm Y] getNet]
     set clock_pin [$gate findITerm CLK]
-    set buffer [add_buffer clock_gate_feed_$gate_feeds $x $y $tap]
+    set buffer [add_feed clock_gate_feed_$gate_feeds $x $y $tap]
     $clock_pin connect [[$buffer findITerm Y] getNet]
-    lappend feeds [list $buffer $tap $flops 0.0 0]
+    lappend feeds [list clock_gate_feed_$gate_feeds $tap $flops 0.0 0]
     incr gate_feeds
     puts [format "cts: %s fed from %s, its flops %.1f ps from the mean, %.1f ps below the gate" \
         [$gate getName] [$source getName] $error $depth]
-    lappend fed_flops {*}[lmap iterm $flops {[$iterm getInst] getName}]
 }
-if {$gate_feeds} {
-    set main_pins [lmap pin $main_pins {expr {[get_name [get_cells -of_objects $pin]] in $fed_flops ? [continue] : $pin}}]
-    set times [dict values [clock_arrivals $main_pins clk slow]]
-    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
-    puts [format "cts: main tree's mean flop arrival %.1f ps without the fed gates' flops" $target]
+
+# The trunk's hop into u_subcore3 is the longest on the die, about 520 um,
+# and in run 20 it missed setup at SS by 38 ps even with its launch clock
+# at the mean. Its flops are clocked 60 ps ahead of the mean, which its own
+# inputs from the issue register can give (388 ps of setup slack at SS in a
+# trial). Global routing took back 10 to 25 ps of that lead there.
+set trunk_lead 60.0
+set updated {}
+foreach feed $feeds {
+    lassign $feed name tap sinks offset count
+    set trunk [llength [lmap iterm $sinks {expr {[string match u_trunk.* [[$iterm getInst] getName]] ? 1 : [continue]}}]]
+    if {2 * $trunk > [llength $sinks]} {
+        set offset [expr {$offset + $trunk_lead}]
+        puts "cts: $name leads by $trunk_lead ps, $trunk of [llength $sinks] sinks in the trunk"
+    }
+    lappend updated [list $name $tap $sinks $offset $count]
 }
+set feeds $updated
 
 # Four rounds, then four more once the new buffers are legalized and the
 # mean taken again. Trials measured the main tree's flops 19 to 24 ps
@@ -448,7 +642,7 @@ foreach round {1 2 3 4 legalize 5 6 7 8} {
     estimate_parasitics -placement
     set updated {}
     foreach feed $feeds {
-        lassign $feed buffer tap sinks offset count
+        lassign $feed name tap sinks offset count
         set error [expr {[mean_arrival $sinks] + $offset - $target}]
         set wanted [expr {abs($error) < 12 ? $count : max(0, $count + round(-$error / 24.0))}]
         # A feed that is late with no delay buffer left moves up the tree.
@@ -456,64 +650,24 @@ foreach round {1 2 3 4 legalize 5 6 7 8} {
         if {$error > 12 && $count == 0 && $driver ne "NULL"
             && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
             set tap [[[$driver getInst] findITerm A] getNet]
-            [$buffer findITerm A] connect $tap
-            puts [format "cts: %s %.1f ps late, fed from %s instead" [$buffer getName] $error [$tap getName]]
-            lappend updated [list $buffer $tap $sinks $offset 0]
+            build_feed $name $tap 0
+            puts [format "cts: %s %.1f ps late, fed from %s instead" $name $error [$tap getName]]
+            lappend updated [list $name $tap $sinks $offset 0]
             continue
         }
         if {$wanted != $count} {
-            set name [$buffer getName]
-            for {set k 0} {$k < $count} {incr k} {
-                set delay [$block findInst ${name}_delay_$k]
-                set net [[$delay findITerm Y] getNet]
-                odb::dbInst_destroy $delay
-                odb::dbNet_destroy $net
-            }
-            set driver [$tap getFirstOutput]
-            lassign [expr {$driver eq "NULL" ? [list $root_x $root_y] : [[$driver getInst] getLocation]}] x y
-            set input $tap
-            for {set k 0} {$k < $wanted} {incr k} {
-                set input [[[add_buffer ${name}_delay_$k $x $y $input] findITerm Y] getNet]
-            }
-            [$buffer findITerm A] connect $input
+            build_feed $name $tap $wanted
         }
-        lappend updated [list $buffer $tap $sinks $offset $wanted]
+        lappend updated [list $name $tap $sinks $offset $wanted]
     }
     set feeds $updated
 }
 
-# Register clock. In shift the tester pulses reg_clk and clk together, and
-# run 11's functional paths from reg_clk flops into the east tree's clk
-# flops missed hold there by 185 ps, the gap between the two trees. Delay
-# buffers at the reg_clk pin bring its flops to the main tree's arrival.
-estimate_parasitics -placement
-set reg_clock_net [[$block findBTerm reg_clk] getNet]
-set reg_pin_box [[$block findBTerm reg_clk] getBBox]
-set reg_x [expr {[[$block getCoreArea] xMax] - 2 * $dbu}]
-set reg_y [$reg_pin_box yMin]
-set input $reg_clock_net
-set reg_delays 0
-foreach round {1 2} {
-    set reg_times [dict values [clock_arrivals [flop_clock_pins] reg_clk slow]]
-    set reg_mean [expr {[tcl::mathop::+ {*}$reg_times] / [llength $reg_times] * 1e12}]
-    set count [expr {$target - $reg_mean < 12 ? 0 : round(($target - $reg_mean) / 24.0)}]
-    puts [format "cts: reg_clk flops at %.1f ps with %d delay buffers, main tree at %.1f ps, %d more" \
-        $reg_mean $reg_delays $target $count]
-    set loads [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    for {set k 0} {$k < $count} {incr k} {
-        set input [[[add_buffer reg_clock_delay_$reg_delays $reg_x $reg_y $input] findITerm Y] getNet]
-        incr reg_delays
-    }
-    foreach iterm $loads {
-        $iterm connect $input
-    }
-    estimate_parasitics -placement
-}
-
 foreach feed $feeds {
-    lassign $feed buffer tap sinks offset count
-    puts [format "cts: %s with %d delay buffers, sinks at %.1f ps and %.1f ps with insertion, main tree at %.1f ps" \
-        [$buffer getName] $count [mean_arrival $sinks] [expr {[mean_arrival $sinks] + $offset}] $target]
+    lassign $feed name tap sinks offset count
+    puts [format "cts: %s with %d delay buffers and %d repeaters, sinks at %.1f ps and %.1f ps with offset, main tree at %.1f ps" \
+        $name $count [expr {[llength [dict get $feed_cells $name]] - $count}] [mean_arrival $sinks] \
+        [expr {[mean_arrival $sinks] + $offset}] $target]
 }
 
 global_connect
