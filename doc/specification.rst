@@ -314,14 +314,17 @@ trees).
   A bank's data pins need 50 ps of hold.
 - The ungated flops from ``u_subcore0`` eastward get trees of their own, one
   for each strip they lie in (north, south and the east end), each with its
-  root at the centre of its flops. Each root is fed from the clock pin
-  through a relay buffer, which for the north strip stands in the partition
-  channel nearest the pin at the partitions' mid-height, and for the others
-  halfway from the pin to the root. No wire of a feed then runs more than
-  about half the die's height and width.
+  root at the centre of its flops. Each root is fed from the clock pin,
+  for the north strip up the partition channel nearest the pin.
+- Every clock gate but the banks' write-data gates is fed like a bank pair,
+  from the nearest main-tree net in its strip that comes early enough.
 
-Delay buffers on every feed bring the mean arrival of its sinks to the main
-tree's, set from the measured error at SS four times over.
+Every feed is a chain of BUFx24, one every 60 um along the strips and
+channels, so that no wire of a feed is long enough for its estimate to
+matter. Delay buffers at each feed's tap bring the mean arrival of its
+sinks to the main tree's, set from the measured error at SS over eight
+rounds. The trunk's flops are brought 60 ps ahead of the mean, for the
+520 um hop from the trunk into ``u_subcore3``.
 
 Inside the partition the tree builder makes one tree from ``clk``, with
 BUFx24 only, a buffer every 25 um and clusters of at most 30 um. Where it
@@ -345,9 +348,11 @@ launch allow (Eland-TC top-level physical design, Clock trees).
 Register clock and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``reg_clk`` has its own tree from its pin. Delay buffers at the pin bring its
-flops to the main tree's mean arrival, because in shift both clocks are
-pulsed together and ``reg_clk`` flops then exchange data with ``clk`` flops.
+``reg_clk`` has one tree for each place its flops lie in (north strip, south
+strip, beside ``u_subcore0``), each fed from the pin by a chain along the
+die's east end and a strip. Delay buffers at the pin bring its flops to the
+main tree's mean arrival, because in shift both clocks are pulsed together
+and ``reg_clk`` flops then exchange data with ``clk`` flops.
 
 Each reset pin goes only into a two-flop synchronizer in its own domain.
 Every flip-flop uses the synchronized reset synchronously, because ASAP7 has

@@ -372,12 +372,39 @@ and four more rounds follow, because legalizing moved the flops' mean by
 about 20 ps in trials. A feed that is still late with no delay buffer left
 moves one level up the tree (run 19).
 
+Run 20 was balanced on placement estimates and then routed. Global routing
+made every group of flops 15 to 54 ps later, the most where a feed was one
+long wire. The relay that fed the north strip's east tree drove 135 ps into
+its wire, which went round the partitions where placement had drawn it
+straight, and the trunk's launch flop came 90 ps after the mean. Every feed
+is now a chain of BUFx24, one every 60 um, whose legs follow the strips and
+channels: the upright leg runs at the western end, in the staging region,
+so that no leg crosses a partition. The rounds build a feed's delay buffers
+and chain again from its tap whenever its count or tap changes. A probe on
+the tree stage's database of a trial then read most groups 17 to 22 ps
+later on global-route estimates, the partitions' pins 4 to 19 ps and the
+issue register's B half 59 ps.
+
+The trunk's hop into ``u_subcore3`` is the longest on the die, about
+520 um. Run 20 missed it by 129 ps at SS, of which 91 ps was the late
+launch clock. The trunk's flops (its two gates and the north strip's east
+tree) are balanced 60 ps ahead of the mean. Their inputs come from the
+issue register one short hop away, with 388 ps of setup slack at SS in a
+trial.
+
 A clock gate's own clock comes one subtree ahead of its flops, about 150 ps,
 while a port's budget counts from the flops' mean arrival, so the command
 queue's gates, whose enables come from ``cmd_valid``, missed setup by about
 25 ps. Such a gate gets its clock later through delay buffers, as far as the
-paths from its flops allow. ``reg_clk`` has its own tree from its pin, with
-delay buffers there that bring its flops to the main tree's mean arrival.
+paths from its flops allow.
+
+The 62 flops on ``reg_clk`` lie in the north strip, the south strip and
+beside ``u_subcore0``. One tree from the pin hung the south strip's flops on
+a north strip leaf 128 um away down a partition channel, with 288 ps of
+clock slew at TT in run 20. Each of the three places now has its own tree,
+fed from the pin by a chain that runs along the die's east end and a strip,
+and balanced to the main tree's mean with the other feeds (11 ps of skew at
+SS in a trial, against 58 ps).
 
 After the tree the constraints are read again with ``clock_tree_built``
 set, so that the port budgets count from the mean arrival. The flop at the
