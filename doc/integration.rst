@@ -92,9 +92,9 @@ track. The floorplan places each group in bus order, evenly over its span.
 On the east edge ``scan_en`` is the southernmost pin, and each chain's
 ``scan_in`` and ``scan_out`` stand together above it in chain order
 (``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on). The register
-port follows in name and bus order, from ``reg_ack`` to ``reg_write``. The
-scan pins are being moved to this place now, and the last built top (run
-13) had them on the south edge between the staging region and the centre.
+port follows in name and bus order, from ``reg_ack`` to ``reg_write``.
+Runs 11 to 17 had the scan pins on the south edge between the staging
+region and the centre, and run 20 and later have them here.
 
 The command and result pins share one span in name and bus order, the
 command port to the west. The fill port thus faces the load-store unit over
