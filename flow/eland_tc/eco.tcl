@@ -439,6 +439,26 @@ set clk_flops [lmap iterm [clock_sinks [[$block findBTerm clk] getNet]] {
     expr {[string match SDFH* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
 }]
 
+# The first cell after the delay buffers, and the delay buffers changed
+proc chain_head {name} {
+    set head [$::block findInst ${name}_repeat_0]
+    if {$head eq "NULL"} {
+        set head [$::block findInst $name]
+    }
+    return [$head findITerm A]
+}
+
+# A feed tapped at a clock pin keeps one delay buffer, since its chain's
+# first leg on the pin's net slows every other feed there. A trial that
+# took the last one off reg_clk's west feed made all of reg_clk's trees
+# 28 ps later than expected.
+proc keep_delays {name} {
+    set head [chain_head $name]
+    set count [delay_count $name]
+    set tap [expr {$count ? [[[$::block findInst ${name}_delay_0] findITerm A] getNet] : [$head getNet]}]
+    return [expr {[llength [$tap getBTerms]] ? 1 : 0}]
+}
+
 # Each delay buffer gives about 24 ps at SS (cts.tcl). Two passes, since the
 # mean moves with the feeds.
 set delay_step 24.0
@@ -450,7 +470,7 @@ foreach pass {1 2} {
         set error [expr {[mean_of $expected $sinks] + [feed_offset $sinks] - $target}]
         if {abs($error) < $delay_step / 2} continue
         set have [expr {[delay_count $name] + ([dict exists $changes $name] ? [dict get $changes $name] : 0)}]
-        set change [expr {max(-$have, -round($error / $delay_step))}]
+        set change [expr {max(min(0, [keep_delays $name] - $have), -round($error / $delay_step))}]
         if {$change == 0} continue
         dict incr changes $name $change
         foreach iterm $sinks {
@@ -460,14 +480,6 @@ foreach pass {1 2} {
 }
 set target [mean_of $expected $clk_flops]
 
-# The first cell after the delay buffers, and the delay buffers changed
-proc chain_head {name} {
-    set head [$::block findInst ${name}_repeat_0]
-    if {$head eq "NULL"} {
-        set head [$::block findInst $name]
-    }
-    return [$head findITerm A]
-}
 proc change_delays {name change} {
     set head [chain_head $name]
     set count [delay_count $name]
@@ -516,6 +528,8 @@ close $channel
 # ---------------------------------------------------------------------------
 # Repair. Unchanged nets keep their extracted parasitics, and the nets that
 # the edits above touched, or that repair touches, take placement estimates.
+global_route -end_incremental -congestion_report_file $build_dir/eco_clock_congestion.rpt
+global_route -start_incremental
 estimate_parasitics -placement
 read_extracted $build_dir/eco_route.spef func
 set estimated 0
