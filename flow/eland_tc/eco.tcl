@@ -460,14 +460,18 @@ proc keep_delays {name} {
 }
 
 # Each delay buffer gives about 24 ps at SS (cts.tcl). Two passes, since the
-# mean moves with the feeds.
+# mean moves with the feeds. The trunk's feeds keep their delays: its B
+# gate's enable from the core reset missed setup by 124 ps at SS on run
+# 24's extracted wires after sizing, and an earlier gate clock would add
+# to that.
 set delay_step 24.0
 set changes [dict create]
 foreach pass {1 2} {
     set target [mean_of $expected $clk_flops]
     foreach feed $feeds {
         lassign $feed name sinks
-        set error [expr {[mean_of $expected $sinks] + [feed_offset $sinks] - $target}]
+        if {[feed_offset $sinks] > 0} continue
+        set error [expr {[mean_of $expected $sinks] - $target}]
         if {abs($error) < $delay_step / 2} continue
         set have [expr {[delay_count $name] + ([dict exists $changes $name] ? [dict get $changes $name] : 0)}]
         set change [expr {max(min(0, [keep_delays $name] - $have), -round($error / $delay_step))}]
@@ -546,9 +550,12 @@ report_clock_arrivals $build_dir/eco_clock_clock.rpt {slow fast}
 
 # Slew first, then setup with a margin for the new wires, then hold with the
 # delay cells freed, keeping setup.
+# Setup is repaired by sizing alone. On this database the buffering moves
+# stopped on GRT-0703 (a routed net's global route misses a pin) or
+# crashed after makeBufferedNet failed on the trunk's hop (RSZ-0075).
 repair_design -slew_margin 10 -max_utilization 85
 puts "eco: [sta::max_slew_violation_count] pins over their slew limit after repair"
-repair_timing -setup -setup_margin 15 -max_utilization 85
+repair_timing -setup -setup_margin 15 -max_utilization 85 -sequence "vt_swap,sizeup,swap"
 free_delay_cells
 repair_timing -hold -hold_margin 8 -setup_margin 10 -max_utilization 85
 
@@ -559,10 +566,38 @@ repair_timing -hold -hold_margin 8 -setup_margin 10 -max_utilization 85
 # routed). Both clocks rise at 0 in the functional constraints too, so with
 # that waiver reset this session checks the same edges as shift does, and
 # repair keeps the functional setup in view.
-reset_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-reset_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 repair_timing -hold -hold_margin 8 -setup_margin 10 -max_utilization 85
+
+# Repair leaves a few hold endpoints (RSZ-0064): cmd_data into the command
+# queue stayed at -25.4 ps at SS in a trial, with 79.8 ps of setup slack at
+# the flop. Such a pin gets a delay cell of its own while its setup slack
+# allows, up to three in a row. Slacks are in ps.
+set hold_cells 0
+foreach round {1 2 3} {
+    set names {}
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+            -group_path_count 1000 -endpoint_path_count 1] {
+            lappend names [get_full_name [get_property $path endpoint]]
+        }
+    }
+    set added 0
+    foreach name [lsort -unique $names] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] || [get_property $pin direction] ne "input"
+            || [get_property $pin slack_max] < 60} continue
+        insert_buffer -buffer_cell HB2xp67$::top_vt_suffix -load_pins $pin \
+            -buffer_name eco_hold_$hold_cells -net_name eco_hold_${hold_cells}_net
+        incr hold_cells
+        incr added
+    }
+    puts "eco: round $round put $added delay cells on hold endpoints left by repair"
+    if {!$added} break
+}
 bar_delay_cells
+report_corner_timing $build_dir/eco_repair_timing.rpt {slow fast}
 
 legalize $snap
 reroute $snap
