@@ -31,9 +31,9 @@ edge between the staging region and the centre, where the first and last
 flop of every chain lay within a few microns of their pins. The functional
 constraints now leave the scan ports untimed for setup, since nothing is
 shifted in that mode, so their distance from the chains costs nothing there.
-The pins are therefore going back to the east edge beside the register
-port, and the long way to them is on the port nets, which have half the
-10 ns period in shift.
+The pins are therefore back on the east edge beside the register port
+(run 20 and later), and the long way to them is on the port nets, which
+have half the 10 ns period in shift.
 
 Power grid
 ----------
@@ -439,6 +439,50 @@ routing, and then slew and load once more with a 20% margin, because in run 13
 a delay cell drove a long bank wire at 0.44 ns against 0.32 ns. ASAP7 carries
 no antenna rules, so the antenna check reports nothing.
 
+ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 24 showed that each stage after the tree moves the clock groups apart
+again: on its extracted wires ``u_subcore2`` and ``u_subcore3`` were
+clocked 37 to 45 ps ahead of the top's flops, the ``reg_clk`` trees 22 ps
+early to 65 ps late, the command queue's gates 28 to 54 ps late, and 51
+leaf nets drove their flops at 55 to 121 ps of slew at SS, nearly all of it
+from the wire, on the east trees' leaves whose drivers had been legalized
+30 to 60 um away and on the result unit's leaves, which run 60 to 160 um
+along a strip. ``flow/eland_tc/eco.tcl`` mends these on the routed
+database, from parasitics that a session of its own extracts first:
+
+- a leaf whose driver lies more than 15 um from the centre of its flops
+  gets the driver back there; a leaf longer than 50 um with more than 50 ps
+  of slew gets a BUFx24 for each half of its flops, and every other leaf of
+  the same gate (16 leaves at most) one BUFx24 at its centre, so that the
+  gate's flops stay balanced one stage deeper;
+- each feed's delay buffers are then set again against the flops' mean
+  arrival, from the extracted arrivals plus the change that placement
+  estimates give for the leaf edits. A feed tapped at a clock pin keeps one
+  delay buffer, and the trunk's feeds keep theirs (its B gate's enable from
+  the core reset is the worst setup path);
+- setup is repaired by sizing and Vt swaps, hold with delay cells, then hold
+  once more with the functional waiver between ``clk`` and ``reg_clk``
+  lifted, which in shift is a real check; endpoints that repair leaves get a
+  delay cell of their own while their setup slack allows;
+- the new and changed cells are legalized with every other cell locked, and
+  the nets whose connections or cells changed are routed again, with every
+  net on a cell within 2 um of a changed one.
+
+A detailed route of this database takes about as long as the first one
+however few nets changed, since each of its first passes visits the whole
+die, so all edits go into one session and one route. Buffering moves in
+setup repair stopped there on GRT-0703 or crashed after RSZ-0075, which is
+why setup repair is sizing alone.
+
+The stage (``make eco-top``) stands outside the chain: finishing still reads
+``route.odb``, until a trial has routed clean. Its first trial (run 25)
+stopped after 90 minutes of detailed routing with DRT-1231 on the scan input
+of a result-unit flop beside a new leaf buffer, a net that had kept its
+wires; the nets around changed cells are routed again since then. Its
+figures before routing are in Runs (run 25).
+
 Finishing places plain fill in every Vt, writes ``final.odb`` and
 ``final.def`` before extraction, extracts with the kit's one rule set into
 ``parasitics/eland_tc.spef``, and times both modes at SS and FF with the
@@ -460,7 +504,7 @@ clock driver into every arc. The files and their use are listed in the
 integration document (Eland-TC integration, Hand-off files).
 
 The targets are ``scan-top``, ``cts-top``, ``global-route-top``,
-``route-top``, ``finish-top``, ``gds-top``, ``views-top`` and
+``route-top``, ``eco-top``, ``finish-top``, ``gds-top``, ``views-top`` and
 ``backend-top``, which builds the GDS and the views. The top reads the
 partition's views from its build folder by default, so ``make`` builds the
 partition first. ``make interim-views-top`` with ``SUBCORE_ABSTRACT``

@@ -103,8 +103,58 @@ proc touched_nets {snap} {
     return $touched
 }
 
+# Cells beside a new or moved cell lose the router's access points on their
+# pins: the first trial stopped after 90 minutes of detailed routing with
+# DRT-1231 on the scan input of a flop next to a new leaf buffer, whose net
+# had kept its wires. Every net on a cell within 2 um of a changed one is
+# therefore routed again too.
+proc neighbour_nets {snap} {
+    set insts [lindex $snap 0]
+    set reach [expr {2 * $::dbu}]
+    set buckets [dict create]
+    set changed_boxes {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend buckets [expr {[$box yMin] / (10 * $::dbu)}],[expr {[$box xMin] / (10 * $::dbu)}] $inst
+        if {[changed $insts $inst]} {
+            lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set nets [dict create]
+    foreach box $changed_boxes {
+        lassign $box x0 y0 x1 y1
+        foreach by [list [expr {$y0 / (10 * $::dbu) - 1}] [expr {$y0 / (10 * $::dbu)}] [expr {$y0 / (10 * $::dbu) + 1}]] {
+            foreach bx [list [expr {$x0 / (10 * $::dbu) - 1}] [expr {$x0 / (10 * $::dbu)}] [expr {$x0 / (10 * $::dbu) + 1}]] {
+                if {![dict exists $buckets $by,$bx]} continue
+                foreach inst [dict get $buckets $by,$bx] {
+                    set other [$inst getBBox]
+                    if {[$other xMax] < $x0 - $reach || [$other xMin] > $x1 + $reach
+                        || [$other yMax] < $y0 - $reach || [$other yMin] > $y1 + $reach} continue
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                            dict set nets [$net getName] $net
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
 proc reroute {snap} {
     set touched [touched_nets $snap]
+    set names [dict create]
+    foreach net $touched {
+        dict set names [$net getName] 1
+    }
+    foreach net [neighbour_nets $snap] {
+        if {![dict exists $names [$net getName]]} {
+            lappend touched $net
+        }
+    }
     foreach net $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
