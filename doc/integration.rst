@@ -20,7 +20,7 @@ Outline
 -------
 
 The outline below is the one that the flow derives from the partition's
-137.376 um core and the strips' bit counts, as run 20 built it. The top's
+137.376 um core and the strips' bit counts, as runs 20 to 24 built it. The top's
 runs 11 and 13 were built on the partition's earlier 133.92 um core, with a
 773.226 x 163.620 um die, and run 17 on a 787.050 x 163.620 um die whose
 south strip was sized for 16 top scan bits. Their figures belong to those
@@ -119,7 +119,7 @@ the top's build folder).
      - Bumps
      - Columns at x
      - Rows at y
-   * - 787.050 x 163.890 um (run 20)
+   * - 787.050 x 163.890 um (runs 20 to 24)
      - 16 x 3, 24 VDD and 24 VSS
      - 18.525 um and every 50 um to 768.525 um
      - 31.945, 81.945, 131.945 um
@@ -144,20 +144,20 @@ as densely.
      - Run
    * - Power, whole block
      -
-     - 287.6 mW, of which 51.1 mW in each partition
-     - runs 20 and 18
+     - 288.3 mW, of which 51.1 mW in each partition
+     - runs 24 and 23
    * - Partition drop, VDD and VSS
      - 0.4%
      - 0.34%, 0.22%
-     - run 21
+     - run 23
    * - Top drop from the bumps, VDD and VSS
      - 2.0%
-     - 1.43%, 1.36% (10.0 mV on VDD at a bank clock feed)
-     - run 20
+     - 1.21%, 1.34% (9.36 mV on VSS at a result gate's feed)
+     - run 24
    * - Both levels by location at 1.25 times the power
      - 3%
      - VDD 2.47%, VSS 2.24% (17.3 mV on an accumulator SRAM)
-     - runs 20 and 18
+     - runs 24 and 23
 
 The drop is quoted against the 0.7 V that the sign-off's IR check uses. These
 are estimates, because the SRAMs' power rests on typical-only views.
@@ -452,11 +452,10 @@ read once for each copy, as ``make flat-timing`` reads them.
 Known limits
 ------------
 
-The partition as built in run 21 is signed off (``SIGNOFF PASS``). The top
-was last signed off as built in run 13 (``SIGNOFF FAIL``), and
-``signoff/pending`` lists its open figures. Runs 17 and 20 rebuilt the top
-with the changes below; run 20's flow timing after routing is given where
-it is newer. Each row names the run that made its figure.
+The partition as built in run 23 is signed off (``SIGNOFF PASS``). The top
+as built in run 24 on run 23's views is not: its sign-off run ends
+``SIGNOFF OPEN`` (25 checks passed), with every failing check on the pending
+list (``signoff/pending``). Each row names the run that made its figure.
 
 .. list-table::
    :header-rows: 1
@@ -465,58 +464,56 @@ it is newer. Each row names the run that made its figure.
    * - Limit
      - Figure
      - Run
-     - Change since
+     - Cause and state
    * - Top setup
-     - -153.4 ps at SS on 119 endpoints, ``u_fill_unit.write_slot`` through
-       the bank write-data select into ``wd_in`` of banks 1 and 3
-     - 13
-     - Bank input registers in each bank's wrapper, in the pair's channel,
-       and every clock gate fed from the tree. Run 20's extracted flow
-       timing misses by 129.2 ps on the trunk into ``u_subcore3``, whose
-       launch clock comes 90 ps after the flops' mean once routed; the
-       banks are no longer among the worst paths
+     - -127.4 ps at SS on 319 endpoints, ``u_trunk.u_b`` into
+       ``u_subcore3``
+     - 24
+     - Once routed, ``u_subcore3``'s clock pin came 37 ps ahead of the top's
+       flops and the hop's repeaters are BUFx2 and BUFx3. An ECO on the
+       routed database (run 25) met that hop by sizing; its worst path is
+       then the core reset into the enable of the trunk's B gate, -78.0 ps
+       before rerouting. The ECO's reroute stopped with DRT-1231, so the
+       ECO is not yet in the flow
    * - Top hold
-     - -34.3 ps at FF (46 endpoints) and -11.3 ps at TT on bank 0's address
-       pins from ``u_engine.bank_addr``
-     - 13
-     - Bank input registers, and one clock feed buffer for each bank pair;
-       in run 20 no hold cell drives a bank pin, and the extracted flow
-       timing misses hold by 36.8 ps at FF inside the ``reg_clk`` register
-       port and by 26 ps on ``cmd_data`` into the command queue
+     - -24.7 ps at SS and -17.1 ps at FF on ``cmd_data`` into the command
+       queue, whose gates are clocked late for their ``cmd_valid`` enables
+     - 24
+     - The ECO's hold repair reached +6.9 ps at FF before rerouting (run 25)
    * - Top hold in shift
-     - -37.3 ps at SS, -48.6 ps at TT and -56.3 ps at FF from
-       ``u_register_port.core_rdata`` (``clk``) into ``reg_rdata``
-       (``reg_clk``)
-     - 13
-     - Hold repair with the shift constraints after the clock tree (run 20:
-       +1.1 ps at FF after the tree, -8.2 ps at FF after routing besides
-       the register port)
+     - -61.2 ps at FF from ``u_register_port.core_rdata`` (``clk``) into
+       ``reg_rdata`` (``reg_clk``)
+     - 24
+     - ``reg_clk``'s trees spread to 88.9 ps once routed (11.5 ps at the
+       tree stage). The ECO repairs this crossing's hold in the functional
+       session with the waiver lifted (run 25)
    * - Slew
-     - 27 pins over at SS, worst ``u_subcore3/issue_a_data[119]`` at
-       0.242 ns against the partition pin's 0.1 ns and ``hold24170/Y`` at
-       0.439 ns against 0.32 ns; 4 pins at TT and FF
-     - 13
-     - Slew repair after hold repair at global route
+     - 44 pins over at SS, 25 at TT and 40 at FF, worst ``wire24051/A`` at
+       0.396 ns against 0.32 ns
+     - 24
+     - The ECO's slew repair left none on its parasitics (run 25)
    * - Clocks
-     - Port registers up to 55.5 ps from the mean at SS against 50 ps (114
-       of 2,301). Clock-pin slew up to 106.8 ps at TT against 60 ps on 75
-       pins, worst ``u_issue.issue_control[1]``.
-     - 13
-     - One east tree for each strip, each fed through a relay buffer
+     - Port registers up to 58.2 ps from the mean at SS against 50 ps (175
+       of 2,217, the fill unit's gated subtrees). Clock-pin slew up to
+       119.4 ps at TT against 60 ps on 157 pins, worst
+       ``u_trunk.control_out[20]``
+     - 24
+     - The slew comes from the wire on leaves 60 to 160 um long and on east
+       tree leaves whose drivers were legalized 30 to 60 um away; the ECO
+       splits those leaves or moves their drivers back (run 25)
    * - Flat timing
-     - Setup -153.4 ps at SS, hold -34.3 ps at FF, shift hold -56.3 ps at
+     - Setup -124.2 ps at SS, hold -37.6 ps at SS, shift hold -61.2 ps at
        FF, the same paths as the top's own sign-off
-     - 13 and 12
+     - 24 and 23
      - As the rows above
    * - Top DRC (``tool:`` row)
-     - 2,042 M4.W.3 markers, each on an M4 via pad on an SRAM supply pin
+     - 2,161 M4.W.3 markers, each on an M4 via pad on an SRAM supply pin
        inside a partition. The top's DRC draws neither the layout nor the
        LEF pins of an SRAM inside a hardened partition, so the pads stand
        alone there. The partition's own DRC, which draws those pins, passes.
-     - 13, 14 and 15
-     - None. This is a limit of the sign-off command (runs 13 to 15, and
-       2,161 markers in run 20, every one over an SRAM inside a partition
-       copy).
+     - 24
+     - None. This is a limit of the sign-off command (runs 13 to 15, 20 and
+       24; tried again with signoff 1.6d on run 24, the same markers)
    * - SRAM views
      - Typical only, with no layout
      - all
