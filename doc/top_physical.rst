@@ -480,8 +480,9 @@ The stage (``make eco-top``) stands outside the chain: finishing still reads
 ``route.odb``, until a trial has routed clean. Its first trial (run 25)
 stopped after 90 minutes of detailed routing with DRT-1231 on the scan input
 of a result-unit flop beside a new leaf buffer, a net that had kept its
-wires; the nets around changed cells are routed again since then. Its
-figures before routing are in Runs (run 25).
+wires. Run 26 rerouted every net on a cell within 2 um of a changed one as
+well and stopped the same way, on the scan input of a fill-unit flop. Their
+figures before routing are in Runs (runs 25 and 26).
 
 Finishing places plain fill in every Vt, writes ``final.odb`` and
 ``final.def`` before extraction, extracts with the kit's one rule set into

@@ -107,7 +107,8 @@ proc touched_nets {snap} {
 # pins: the first trial stopped after 90 minutes of detailed routing with
 # DRT-1231 on the scan input of a flop next to a new leaf buffer, whose net
 # had kept its wires. Every net on a cell within 2 um of a changed one is
-# therefore routed again too.
+# therefore routed again too. Run 26 did so and still stopped with DRT-1231,
+# on the scan input of a flop whose clock leaf had been split.
 proc neighbour_nets {snap} {
     set insts [lindex $snap 0]
     set reach [expr {2 * $::dbu}]
