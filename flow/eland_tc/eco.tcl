@@ -2,7 +2,8 @@
 # parasitics, in two kinds of session chosen by ECO_STEP:
 #   extract  parasitics of ECO_DB.odb into eco_ECO_DB.spef, nothing written back
 #   edit     leaf buffers and feed delays set from the extracted arrivals, then
-#            slew, setup and hold repair, then one reroute of the touched nets
+#            slew, setup and hold repair, then a detailed route of every signal
+#            net from the guides
 # A detailed route on this database takes over an hour however few nets
 # changed (a trial's first pass reached 10% in 9 minutes on 8 threads), so
 # every edit goes into one session and one route.
@@ -82,7 +83,8 @@ proc legalize {snap} {
     check_placement -verbose -report_file_name $::build_dir/eco_check.rpt
 }
 
-# A net is rerouted when its connections changed or a cell on it changed.
+# A net is touched when its connections changed or a cell on it changed;
+# touched nets take placement estimates before repair.
 proc touched_nets {snap} {
     lassign $snap insts nets
     set touched {}
@@ -103,66 +105,27 @@ proc touched_nets {snap} {
     return $touched
 }
 
-# Cells beside a new or moved cell lose the router's access points on their
-# pins: the first trial stopped after 90 minutes of detailed routing with
-# DRT-1231 on the scan input of a flop next to a new leaf buffer, whose net
-# had kept its wires. Every net on a cell within 2 um of a changed one is
-# therefore routed again too. Run 26 did so and still stopped with DRT-1231,
-# on the scan input of a flop whose clock leaf had been split.
-proc neighbour_nets {snap} {
-    set insts [lindex $snap 0]
-    set reach [expr {2 * $::dbu}]
-    set buckets [dict create]
-    set changed_boxes {}
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        dict lappend buckets [expr {[$box yMin] / (10 * $::dbu)}],[expr {[$box xMin] / (10 * $::dbu)}] $inst
-        if {[changed $insts $inst]} {
-            lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    set nets [dict create]
-    foreach box $changed_boxes {
-        lassign $box x0 y0 x1 y1
-        foreach by [list [expr {$y0 / (10 * $::dbu) - 1}] [expr {$y0 / (10 * $::dbu)}] [expr {$y0 / (10 * $::dbu) + 1}]] {
-            foreach bx [list [expr {$x0 / (10 * $::dbu) - 1}] [expr {$x0 / (10 * $::dbu)}] [expr {$x0 / (10 * $::dbu) + 1}]] {
-                if {![dict exists $buckets $by,$bx]} continue
-                foreach inst [dict get $buckets $by,$bx] {
-                    set other [$inst getBBox]
-                    if {[$other xMax] < $x0 - $reach || [$other xMin] > $x1 + $reach
-                        || [$other yMax] < $y0 - $reach || [$other yMin] > $y1 + $reach} continue
-                    foreach iterm [$inst getITerms] {
-                        set net [$iterm getNet]
-                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                            dict set nets [$net getName] $net
-                        }
-                    }
-                }
-            }
-        }
-    }
-    return [dict values $nets]
-}
-
-proc reroute {snap} {
-    set touched [touched_nets $snap]
-    set names [dict create]
-    foreach net $touched {
-        dict set names [$net getName] 1
-    }
-    foreach net [neighbour_nets $snap] {
-        if {![dict exists $names [$net getName]]} {
-            lappend touched $net
-        }
-    }
-    foreach net $touched {
+# The router is run on every signal net from the guides, with all wires
+# destroyed first. Two trials that kept the wires of untouched nets stopped
+# in detailed routing with DRT-1231 (a pin without an access point), each
+# after about 90 minutes: run 25, rerouting the touched nets only, on the
+# scan input of a flop beside a new leaf buffer; run 26, rerouting also
+# every net on a cell within 2 um of a changed one (24,936 nets), on the
+# scan input of a flop whose clock leaf had been split. A detailed route of
+# this database visits the whole die in each pass however few nets changed,
+# so a route from the guides costs about the same time as those trials, and
+# it computes every access point afresh as the route stage does.
+proc reroute {} {
+    set destroyed 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr destroyed
         }
     }
-    puts "eco: rerouting [llength $touched] nets"
+    puts "eco: wires of $destroyed nets destroyed, routing from the guides"
     global_route -end_incremental -congestion_report_file $::build_dir/eco_congestion.rpt
     detailed_route -output_drc $::build_dir/eco_drc.rpt -verbose 1
     set markers 0
@@ -599,6 +562,77 @@ puts "eco: $estimated nets touched by the clock edits take placement estimates"
 report_corner_timing $build_dir/eco_clock_timing.rpt {slow fast}
 report_clock_arrivals $build_dir/eco_clock_clock.rpt {slow fast}
 
+# ---------------------------------------------------------------------------
+# Clock-gate enables. A clock gate takes its clock above the subtree that it
+# gates, 200 to 300 ps before the flops, so a path from a flop into its
+# enable has that much less of the cycle. In run 24 the reset synchronizer's
+# output flop, placed at the south-east corner beside rst_n and clocked at
+# 657 ps, drove the enable of the trunk's B gate 270 um away, clocked at
+# 378 ps: -101.1 ps at SS as extracted, and still -78.0 ps after sizing in
+# run 25's trial, since sizing cannot take it from the wire. A flop that
+# launches into a clock gate's enable with negative slack therefore takes
+# its clock from higher in its own branch: the first net up its tree whose
+# driver comes at least the missing slack plus a margin earlier. Its other
+# endpoints gain as much setup slack as they lose hold slack, and the hold
+# repair below takes the rest; it sees the scan hop too, since scan_en held
+# at 0 leaves the scan input's hold check in place, with the clock
+# uncertainty that shift uses (run 24: 73.1 ps of hold at FF from this flop
+# into the next scan input).
+set early_launch_margin 30
+set launches [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+    -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    set slack [get_property $path slack]
+    if {[get_property $end lib_pin_name] ne "ENA"
+        || ![string match ICG* [get_property [get_cells -of_objects $end] ref_name]]
+        || [get_property $start direction] ne "output"} continue
+    set name [get_full_name [get_cells -of_objects $start]]
+    if {![string match SDF* [get_property [get_cells -of_objects $start] ref_name]]} continue
+    if {![dict exists $launches $name] || $slack < [dict get $launches $name]} {
+        dict set launches $name $slack
+    }
+}
+set channel [open $build_dir/eco_early_launch.rpt w]
+dict for {name slack} $launches {
+    set inst [$block findInst $name]
+    set clock_iterm [$inst findITerm CLK]
+    set leaf [$clock_iterm getNet]
+    set arrival [expr {[lindex [clock_arrivals [list [pin_of $clock_iterm]] clk slow] 1] * 1e12}]
+    set need [expr {-$slack + $early_launch_margin}]
+    set target NULL
+    set net $leaf
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set time [expr {[lindex [clock_arrivals [list [pin_of $driver]] clk slow] 1] * 1e12}]
+        if {$arrival - $time >= $need} {
+            set target $net
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$target eq "NULL"} {
+        puts $channel [format "%s: enable slack %.1f ps, clocked at %.1f ps, no buffer %.1f ps earlier up its tree; left" \
+            $name $slack $arrival $need]
+        continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $target
+    foreach net [list $leaf $target] {
+        set sta_net [get_nets -quiet [$net getName]]
+        if {[llength $sta_net]} {
+            est::estimate_parasitic_net $sta_net
+        }
+    }
+    set now [expr {[lindex [clock_arrivals [list [pin_of $clock_iterm]] clk slow] 1] * 1e12}]
+    puts $channel [format "%s: enable slack %.1f ps, clocked at %.1f ps on %s, now at %.1f ps on %s" \
+        $name $slack $arrival [$leaf getName] $now [$target getName]]
+}
+close $channel
+puts "eco: [dict size $launches] flops launch into clock-gate enables with negative slack"
+
 # Slew first, then setup with a margin for the new wires, then hold with the
 # delay cells freed, keeping setup.
 # Setup is repaired by sizing alone. On this database the buffering moves
@@ -651,6 +685,6 @@ bar_delay_cells
 report_corner_timing $build_dir/eco_repair_timing.rpt {slow fast}
 
 legalize $snap
-reroute $snap
+reroute
 report_hold_cells $build_dir/eco_hold_cells.rpt
 write_db $build_dir/eco.odb

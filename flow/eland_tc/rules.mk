@@ -159,8 +159,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/route.inputs
 	@grep -E '^route:' $(TOP_BUILD)/route.log
 
 # Clock and timing ECO on the routed database, from the parasitics that a
-# session of its own extracts first. It stands outside the chain until a
-# trial has routed clean: finishing still reads the routed database.
+# session of its own extracts first; finishing reads its database.
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.inputs
 	$(call logged,env ECO_STEP=extract ECO_DB=route $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco_extract.log)
 	$(call logged,env ECO_STEP=edit $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco.log)
@@ -168,7 +167,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.inputs
 
 # One recipe writes the database, the DEF and the SPEF, so the GDS follows
 # every new finish.
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/parasitics/eland_tc.spef &: $(TOP_BUILD)/route.odb $(TOP_BUILD)/finish.inputs
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/parasitics/eland_tc.spef &: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/finish.inputs
 	$(call logged,$(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/finish.log)
 	@head -4 $(TOP_BUILD)/final_timing.rpt
 	@head -4 $(TOP_BUILD)/final_timing_shift.rpt
