@@ -548,17 +548,20 @@ close $channel
 # the edits above touched, or that repair touches, take placement estimates.
 global_route -end_incremental -congestion_report_file $build_dir/eco_clock_congestion.rpt
 global_route -start_incremental
-estimate_parasitics -placement
-read_extracted $build_dir/eco_route.spef func
-set estimated 0
-foreach net [touched_nets $snap] {
-    set sta_net [get_nets -quiet [$net getName]]
-    if {[llength $sta_net]} {
-        est::estimate_parasitic_net $sta_net
-        incr estimated
+proc estimate_touched {snap} {
+    estimate_parasitics -placement
+    read_extracted $::build_dir/eco_route.spef func
+    set estimated 0
+    foreach net [touched_nets $snap] {
+        set sta_net [get_nets -quiet [$net getName]]
+        if {[llength $sta_net]} {
+            est::estimate_parasitic_net $sta_net
+            incr estimated
+        }
     }
+    return $estimated
 }
-puts "eco: $estimated nets touched by the clock edits take placement estimates"
+puts "eco: [estimate_touched $snap] nets touched by the clock edits take placement estimates"
 report_corner_timing $build_dir/eco_clock_timing.rpt {slow fast}
 report_clock_arrivals $build_dir/eco_clock_clock.rpt {slow fast}
 
@@ -595,6 +598,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
     }
 }
 set channel [open $build_dir/eco_early_launch.rpt w]
+set moved {}
 dict for {name slack} $launches {
     set inst [$block findInst $name]
     set clock_iterm [$inst findITerm CLK]
@@ -620,18 +624,22 @@ dict for {name slack} $launches {
     }
     $clock_iterm disconnect
     $clock_iterm connect $target
-    foreach net [list $leaf $target] {
-        set sta_net [get_nets -quiet [$net getName]]
-        if {[llength $sta_net]} {
-            est::estimate_parasitic_net $sta_net
-        }
-    }
+    lappend moved [list $name $slack $arrival $leaf $target $clock_iterm]
+}
+# Repair stopped with EST-0104 (inconsistent parasitics state) when only the
+# two nets were estimated again after the move, so the whole sequence above
+# is run once more.
+if {[llength $moved]} {
+    puts "eco: [estimate_touched $snap] nets touched by the clock edits and moves take placement estimates"
+}
+foreach move $moved {
+    lassign $move name slack arrival leaf target clock_iterm
     set now [expr {[lindex [clock_arrivals [list [pin_of $clock_iterm]] clk slow] 1] * 1e12}]
     puts $channel [format "%s: enable slack %.1f ps, clocked at %.1f ps on %s, now at %.1f ps on %s" \
         $name $slack $arrival [$leaf getName] $now [$target getName]]
 }
 close $channel
-puts "eco: [dict size $launches] flops launch into clock-gate enables with negative slack"
+puts "eco: [dict size $launches] flops launch into clock-gate enables with negative slack, [llength $moved] moved up their trees"
 
 # Slew first, then setup with a margin for the new wires, then hold with the
 # delay cells freed, keeping setup.
