@@ -38,8 +38,8 @@ This build uses 4, the value whose size comes nearest the cell estimate. The
 first synthesis gave a partition of 58,900 cells at 8 and 41,900 at 4 against
 an estimate of 24,000, and the top 29,600 cells of its own against 15,000, so
 the block is about 196,000 cells at 4 against 111,000. The dense 64 x 64 x 256
-FP8 GEMM then takes 16,384 issue cycles, and its figure scaled to a length of
-8 is what the 9,200-cycle limit applies to.
+FP8 GEMM then takes 16,384 issue cycles. The 9,200-cycle limit applies to the
+measured count scaled to a length of 8.
 
 Numerics
 --------
@@ -128,8 +128,8 @@ least 7 cycles. A value then comes back after 7 cycles or more, and its
 partner in the same word (column pair ``cp xor 1``) is read one cycle before
 or after the value itself, so no read meets a write. The engine pads a pass
 shorter than 7 cycles with idle cycles, and between two GEMMs whose tiles
-differ, it waits until the accumulator loop is empty. A STORE starts only
-after the last accumulator write of the command before it.
+differ, it waits until the accumulator loop is empty. The order of a STORE
+after a GEMM is given with the commands (Eland-TC interface, Commands).
 
 Preemption and resume
 ---------------------
@@ -166,7 +166,8 @@ area, 137.376 um. Core sizes are multiples of 0.108 um in x (the site and
 the M1 and M3 track) and of 0.54 um in y (a pair of rows). With a margin of
 1.08 um the partition is 139.536 x 114.48 um (15,974 um2). Run 14 was built
 on a core 133.92 um wide, which its cells filled to 55.4%. The wider core
-reads 54.0% on the same cells and has not been built yet.
+reads 54.0% on the same cells, and run 15, the first partition built on it,
+read 54.16% (Runs, Partition at 54%).
 
 The four accumulator SRAMs (fakeregfile_128x64, 8.36 x 33.6 um) stand at the
 centre of the core in two columns of two, back to back. The west column keeps
@@ -269,11 +270,13 @@ floorplan without edits.
    * - Macro halo
      - 2 um, where rows are cut
 
-Runs 8 to 14 were built on the 133.92 um partition core, and the top's runs
-11 and 13 on a partition of 136.08 x 114.48 um at a pitch of 141.120 um and
-a die of 773.226 x 163.620 um (aspect 4.73), with the south strip sized
-for 16 top scan bits. Runs up to 17 kept that strip, 0.27 um lower than
-the 20 bits that the top has had since run 13 need.
+Earlier runs were built on other outlines, and their figures belong to
+those. Runs 8 to 14 used the 133.92 um partition core. The top's runs 11
+and 13 used a partition of 136.08 x 114.48 um at a pitch of 141.120 um and
+a die of 773.226 x 163.620 um (aspect 4.73), and run 17 a die of
+787.050 x 163.620 um. Up to run 17 the south strip was sized for 16 top
+scan bits, 0.27 um lower than the 20 bits that the top has had since run
+13 need. Runs 20 and later are built on the outline above.
 
 Clocks and modes
 ----------------
@@ -285,10 +288,10 @@ edge and ``reg_clk`` on the east edge.
 Core clock
 ~~~~~~~~~~
 
-The top's ``clk`` is built in parts that the flow joins by hand, because the
-tree builder alone balances the macros apart from the flops and centres its
-tree on the staging region (Eland-TC top-level physical design, Clock
-trees).
+The top's ``clk`` is built in parts that the flow makes separately and then
+joins, because the tree builder alone balances the macros apart from the
+flops and centres its tree on the staging region (Eland-TC top-level
+physical design, Clock trees).
 
 - The main tree serves every clock gate and every ungated flop west of
   ``u_subcore0`` except the banks' request registers. The tree builder makes
@@ -354,11 +357,11 @@ die's east end and a strip. Delay buffers at the pin bring its flops to the
 main tree's mean arrival, because in shift both clocks are pulsed together
 and ``reg_clk`` flops then exchange data with ``clk`` flops.
 
-Each reset pin goes only into a two-flop synchronizer in its own domain.
-Every flip-flop uses the synchronized reset synchronously, because ASAP7 has
-no scan flip-flop with an asynchronous reset. The partitions take the core
-reset one flop after the top's own logic, so they leave reset one cycle
-later.
+Each reset pin goes only into a two-flop synchronizer in its own domain,
+and every flip-flop uses the synchronized reset synchronously. The
+partitions take the core reset one flop after the top's own logic. The
+synchronizers and the reason for synchronous reset are given with the
+resets (Eland-TC integration, Resets).
 
 Modes
 ~~~~~
@@ -384,17 +387,19 @@ Modes
 
 In shift every clock gate passes the clock, every SRAM chip enable is held
 off, and paths between the two clocks are timed as synchronous, hold
-included. The port budgets of both modes are in the integration document
-(Eland-TC integration, Port budgets).
+included. Each level has one constraint file for each mode in
+``constraints/``, and both modes are timed at SS and FF. The port
+budgets of both modes are in the integration document (Eland-TC
+integration, Port budgets), and the scan chains in its Scan section.
 
 Power grid
 ----------
 
-Bumps stand at a 50 um pitch over the whole block, in columns and rows
-centred on the die, in a VDD/VSS checkerboard. The nearest bumps of one rail
-are 71 um apart. Each 16 um pad lands on every M9 strap of its rail that
-lies under it. The 787.050 um die takes 16 columns of three bumps, where the
-773.226 um die of runs 11 and 13 took 15.
+Bumps stand at a 50 um pitch over the whole block in a VDD/VSS
+checkerboard, so the nearest bumps of one rail are 71 um apart. Each 16 um
+pad lands on every M9 strap of its rail that lies under it. The bump sites
+of each die are listed in the integration document (Eland-TC integration,
+Power).
 
 .. list-table::
    :header-rows: 1
@@ -453,8 +458,14 @@ the peak workload's power. Static drop is linear in the load, so that is
 2.4% at 1.0 times. The top takes 2.0% of it, from the bumps to the
 partitions' pins and the top's cells, and a partition takes 0.4%, from its
 pins to its cells and SRAMs. Each level's sign-off checks its own share at
-1.0 times. Run 21's partition reads VDD 0.34% and VSS 0.22%, and run 20's
-top from the bumps VDD 1.43% and VSS 1.36%. Added by location, with each
-partition copy loaded where its cells and SRAMs stand, both levels
-together read VDD 2.47% and VSS 2.24% at 1.25 times (runs 20 and 18).
-These are estimates, because the SRAMs' power rests on typical-only views.
+1.0 times, at TT against 0.7 V. The two levels together are checked by
+location at 1.25 times, with each partition copy loaded where its cells
+and SRAMs stand, because neither level's own run sees the accumulator hot
+spot in the top grid (Design review, R3).
+
+The SRAMs are planned at 6 mW for each fakeram_256x128 (staging bank or
+spill memory) and 3 mW for each fakeregfile_128x64 at 1 GHz, and the
+sign-off adds these figures to the power of the SRAMs' own views. The
+measured drops are in the integration document (Eland-TC integration,
+Power), and all of them are estimates, because the SRAMs' power rests on
+typical-only views.
