@@ -19,12 +19,10 @@ numbers them (Runs). Figures that rest on the typical-only SRAM views
 Outline
 -------
 
-The outline below is the one that the flow derives from the partition's
-137.376 um core and the strips' bit counts, as runs 20 to 24 built it. The top's
-runs 11 and 13 were built on the partition's earlier 133.92 um core, with a
-773.226 x 163.620 um die, and run 17 on a 787.050 x 163.620 um die whose
-south strip was sized for 16 top scan bits. Their figures belong to those
-outlines.
+The flow derives the outline from the partition's abstract and the strips'
+bit counts, and runs 20 and later are built on it. The derivation, the
+placement of every macro and the earlier outlines of runs 11 to 17 are in
+the specification (Eland-TC specification, Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -34,11 +32,11 @@ outlines.
    * - Die
      - 787.050 x 163.890 um (128,990 um2), core 1.08 um inside, rows of 0.27 um
    * - Partitions ``u_subcore0`` to ``u_subcore3``
-     - 139.536 x 114.48 um each, R0, at x = 198.768, 343.344, 487.920,
-       632.496 um and y = 18.630 um
+     - 139.536 x 114.48 um each, in a row from x = 198.768 um, 18.630 um above
+       the south edge
    * - Staging banks 0 to 7 (fakeram_256x128)
-     - pairs at x = 2.016, 49.920, 97.872, 145.824 um (west bank MY) with the
-       east bank 28.704 um further, y = 78.768 um
+     - in facing pairs along the north edge of the staging region, the
+       first pair at x = 2.016 um
    * - Signal routing
      - M2 to M7 at the top, M2 to M6 inside a partition, M1 for cell pins and
        rails
@@ -94,7 +92,8 @@ On the east edge ``scan_en`` is the southernmost pin, and each chain's
 (``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on). The register
 port follows in name and bus order, from ``reg_ack`` to ``reg_write``.
 Runs 11 to 17 had the scan pins on the south edge between the staging
-region and the centre, and run 20 and later have them here.
+region and the centre (Eland-TC top-level physical design, Floorplan and
+pins).
 
 The command and result pins share one span in name and bus order, the
 command port to the west. The fill port thus faces the load-store unit over
@@ -190,9 +189,11 @@ constraints time the two clocks as one.
 
 Each clock pin drives the block's own trees (Eland-TC specification, Clocks
 and modes). After routing in run 13 the top's ``clk`` flops saw the clock
-513 ps after the pin on average at SS, and the ``reg_clk`` flops 541 ps. The
-hand-off timing models carry that latency in their arcs, so the chip times
-the block from its clock pins and adds no latency of its own for it.
+513 ps after the pin on average at SS, and the ``reg_clk`` flops 541 ps. In
+run 24 the ``clk`` flops' mean was 614.3 ps once extracted (Runs, Top with
+feed chains). The hand-off timing models carry that latency in their arcs,
+so the chip times the block from its clock pins and adds no latency of its
+own for it.
 
 Resets
 ------
@@ -240,10 +241,9 @@ arrives nearest the mean arrival of all the block's registers on that clock
 ``set_output_delay`` that register as ``-reference_pin`` once the tree is
 built). The budgets are thus independent of the block's insertion delay, and
 the chip's clock must reach its own flops as the block's tree reaches its
-mean register. The figures are the specification's port limits. In both
-modes a BUFx4_ASAP7_75t_R drives every input and every output sees 10 fF,
-with 30 ps of setup and 10 ps of hold uncertainty and 5% of on-chip
-variation (10% on the SRAM arcs).
+mean register. In both modes a BUFx4_ASAP7_75t_R drives every input and
+every output sees 10 fF, with 30 ps of setup and 10 ps of hold uncertainty
+and 5% of on-chip variation (10% on the SRAM arcs).
 
 .. list-table::
    :header-rows: 1
@@ -315,9 +315,9 @@ Scan
 ----
 
 The block has 42 scan chains, shifted with ``scan_en`` at 1 and both clocks
-pulsed together at up to 100 MHz. In shift every clock gate passes the clock
-and every SRAM chip enable is held off. Every flop is an SDFH, which has
-only an inverted output, so every stage of a stitched chain inverts.
+pulsed together at up to 100 MHz, as the shift mode gives them (Eland-TC
+specification, Modes). Every flop is an SDFH, which has only an inverted
+output, so every stage of a stitched chain inverts.
 
 .. list-table::
    :header-rows: 1
@@ -330,15 +330,13 @@ only an inverted output, so every stage of a stitched chain inverts.
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - 577 or 578 flops in the partition (4,620 in eight chains), and 579 or
        580 stages at the top's pins
-     - runs 14 and 13
-   * - 32 to 40, the top's own flops
-     - ``scan_in[40:32]``, ``scan_out[40:32]``
-     - 896 flops each
-     - run 13
-   * - 41, the top's own flops with the ``reg_clk`` flops in its middle
-     - ``scan_in[41]``, ``scan_out[41]``
-     - 895 flops and 2 lockup latches
-     - run 13
+     - runs 23 and 20
+   * - 32 to 41, the top's own flops, with the ``reg_clk`` flops and 2 lockup
+       latches in the middle of chain 41
+     - ``scan_in[41:32]``, ``scan_out[41:32]``
+     - 998 or 999 flops by the RTL count (9,981 in ten chains), at most
+       1,000 stages at the top's pins
+     - RTL, run 20
 
 Each partition stitches its eight chains itself
 (``flow/eland_subcore/scan.py``), from its own ``scan_in[c]`` to
@@ -359,15 +357,15 @@ on ``clk``.
 Each level's build folder holds ``scan_chains.tsv``, which gives every chain
 by port index with its flop order from ``scan_in`` and the parity at each
 scan input. ``make scan-shift-top`` shifts a random stream through all 42
-chains at the top's pins, and run 13 passed it. Only shift has been
-simulated, and no test pattern with a capture cycle has been run at either
-level.
+chains at the top's pins, and runs 13, 20 and 24 passed it. Only shift has
+been simulated, and no test pattern with a capture cycle has been run at
+either level.
 
-The staging banks' new input registers (Eland-TC specification, Floorplan)
-add 1,024 write-data flops and take over the engine's 80 bank request flops,
-and the fill unit loses its 2 write-slot flops. By that count of the RTL the
-top's own chains grow from 8,959 to 9,981 flops, 998 or 999 a chain, just
-under the 1,000 that the scan stage allows. This has not been built yet.
+The scan stage allows at most 1,000 flops a chain. The top's own chains
+held 8,959 flops in run 13 (896 a chain, 895 in chain 41). The staging
+banks' input registers (Eland-TC specification, Floorplan) add 1,024
+write-data flops and take over the engine's 80 bank request flops, and the
+fill unit loses its 2 write-slot flops, which gives the 9,981 above.
 
 SRAMs
 -----
@@ -390,9 +388,8 @@ These figures rest on the typical-only views and are estimates:
   the 5% of on-chip variation, and the banks' 50 ps of hold is the typical
   view's figure.
 - The workload's power and the IR drop of both levels, since the SRAMs'
-  power rests on the typical views and, for IR, on the specification's
-  figures (6 mW for each fakeram_256x128 and 3 mW for each
-  fakeregfile_128x64 at 1 GHz).
+  power rests on the typical views and on the planned figures that the
+  sign-off adds to them (Eland-TC specification, Power grid).
 
 Both levels' GDS leave the SRAM cells empty, and DRC and LVS see the SRAMs
 as black boxes. The chip's own DRC and LVS of the merged layout are the
@@ -402,9 +399,18 @@ Hand-off files
 --------------
 
 ``make handoff`` builds whatever is missing of both levels, the partition
-first, and collects the views below into ``build/handoff/``. A rebuild from
-an empty build folder takes several hours. In run 13 the top's detailed
-routing alone took 80 minutes on ten threads with a peak of 31.1 GB.
+first, and collects the views below into ``build/handoff/eland_tc/`` and
+``build/handoff/eland_subcore/``. A rebuild from an empty build folder takes
+several hours. In run 13 the top's detailed routing alone took 80 minutes on
+ten threads with a peak of 31.1 GB, and in run 24 it took 104 minutes on
+fourteen threads.
+
+To hand off levels that are already built, name their build folders with
+``HANDOFF_SUBCORE`` and ``HANDOFF_TOP``. They are then taken as they stand
+and no flow rule runs in them. The target writes ``build/handoff/listing.txt``
+with the source folders and every file's size, and notes there any
+partition view that differs from the one the top was built on, because the
+two levels then do not fit together.
 
 .. list-table::
    :header-rows: 1
@@ -414,10 +420,11 @@ routing alone took 80 minutes on ten threads with a peak of 31.1 GB.
      - ``eland_subcore``
      - Written from
    * - Layout
-     - ``final.gds``
-     - ``final.gds``
-     - The final DEF streamed with the kit's cell layouts. The top merges
-       the partition's ``final.gds``. SRAM cells stay empty.
+     - ``eland_tc.gds``
+     - ``eland_subcore.gds``
+     - The level's ``final.gds``, the final DEF streamed with the kit's cell
+       layouts. The top merges the partition's layout. SRAM cells stay
+       empty.
    * - Abstract
      - ``eland_tc.lef``
      - ``eland_subcore.lef``
@@ -426,21 +433,22 @@ routing alone took 80 minutes on ten threads with a peak of 31.1 GB.
      - ``eland_tc_ss.lib``, ``eland_tc_tt.lib``, ``eland_tc_ff.lib``
      - ``eland_subcore_ss.lib``, ``eland_subcore_tt.lib``,
        ``eland_subcore_ff.lib``
-     - ``write_timing_model``, one session a corner, with the functional
-       constraints and the extracted SPEF
+     - ``write_timing_model``, one OpenROAD run for each corner, with the
+       functional constraints and the extracted SPEF
    * - Gate netlist
      - ``eland_tc.v``
      - ``eland_subcore.v``
      - ``final.odb`` without fill and tap cells
    * - Parasitics
-     - ``parasitics/eland_tc.spef``
-     - ``parasitics/eland_subcore.spef``
-     - extraction with the kit's one rule set, in the finishing stage
+     - ``eland_tc.spef``
+     - ``eland_subcore.spef``
+     - extraction with the kit's one rule set, in the finishing stage, read
+       at every corner
    * - Constraints
-     - functional and shift SDC
-     - functional and shift SDC
+     - ``eland_tc.func.sdc``, ``eland_tc.shift.sdc``
+     - ``eland_subcore.func.sdc``, ``eland_subcore.shift.sdc``
      - each mode's file in ``constraints/``, read on the level's routed
-       layout at SS and written again by ``write_sdc``
+       layout and SPEF at SS and written again by ``write_sdc``
 
 The constraint files in ``constraints/`` source the sign-off's own
 ``sdc.tcl`` for ``at_mean_arrival``, which exists only where the sign-off is
@@ -471,10 +479,11 @@ list (``signoff/pending``). Each row names the run that made its figure.
      - 24
      - Once routed, ``u_subcore3``'s clock pin came 37 ps ahead of the top's
        flops and the hop's repeaters are BUFx2 and BUFx3. An ECO on the
-       routed database (run 25) met that hop by sizing; its worst path is
+       routed database (run 25) met that hop by sizing. Its worst path was
        then the core reset into the enable of the trunk's B gate, -78.0 ps
-       before rerouting. The ECO's reroute stopped with DRT-1231, so the
-       ECO is not yet in the flow
+       before rerouting, and its reroute stopped with DRT-1231 (runs 25 and
+       26). The flow now finishes from the ECO's database, with every signal
+       net routed again from the guides, and no run has built it yet
    * - Top hold
      - -24.7 ps at SS and -17.1 ps at FF on ``cmd_data`` into the command
        queue, whose gates are clocked late for their ``cmd_valid`` enables
@@ -485,8 +494,8 @@ list (``signoff/pending``). Each row names the run that made its figure.
        ``reg_rdata`` (``reg_clk``)
      - 24
      - ``reg_clk``'s trees spread to 88.9 ps once routed (11.5 ps at the
-       tree stage). The ECO repairs this crossing's hold in the functional
-       session with the waiver lifted (run 25)
+       tree stage). The ECO repairs this crossing's hold with the
+       functional waiver between the clocks lifted (run 25)
    * - Slew
      - 44 pins over at SS, 25 at TT and 40 at FF, worst ``wire24051/A`` at
        0.396 ns against 0.32 ns
@@ -499,7 +508,7 @@ list (``signoff/pending``). Each row names the run that made its figure.
        ``u_trunk.control_out[20]``
      - 24
      - The slew comes from the wire on leaves 60 to 160 um long and on east
-       tree leaves whose drivers were legalized 30 to 60 um away; the ECO
+       tree leaves whose drivers were legalized 30 to 60 um away. The ECO
        splits those leaves or moves their drivers back (run 25)
    * - Flat timing
      - Setup -124.2 ps at SS, hold -37.6 ps at SS, shift hold -61.2 ps at
@@ -512,8 +521,8 @@ list (``signoff/pending``). Each row names the run that made its figure.
        LEF pins of an SRAM inside a hardened partition, so the pads stand
        alone there. The partition's own DRC, which draws those pins, passes.
      - 24
-     - None. This is a limit of the sign-off command (runs 13 to 15, 20 and
-       24; tried again with signoff 1.6d on run 24, the same markers)
+     - None, because this is a limit of the sign-off command. Runs 13 to 15,
+       20 and 24 show it, and signoff 1.6d gives the same markers on run 24
    * - SRAM views
      - Typical only, with no layout
      - all
