@@ -5,9 +5,9 @@ The plan was reviewed before design work by reading the requirements and the
 plan alone and working concrete cases through it. A second review later added
 four cases (R1 to R4). The one change of the architecture after RTL freeze,
 the staging banks' own input registers, was reviewed in the same way from the
-specification and the change alone (C1 to C3). Each row gives the failing case, its severity, the fix
-and the test or run that covers it. A row is closed only once that test or run
-exists and passes, and the status column says which rows are still open.
+specification and the change alone (C1 to C3). Each row gives the failing
+case, its severity, the fix and the test or run that covers it. A row is
+closed only once that test or run exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ exists and passes, and the status column says which rows are still open.
      - high
      - ``DOT_LENGTH`` is 4 or 8. Elaboration fails on any other value.
      - Elaboration of ``eland_subcore`` with ``DOT_LENGTH`` = 6 fails
-       (``tests/elaboration``); the bench at the built value
+       (``tests/elaboration``), and the bench runs at the built value
      - closed
    * - O4
      - An 8 x 2 tile padded within one command is followed back to back by a
@@ -112,10 +112,12 @@ exists and passes, and the status column says which rows are still open.
        north strip was planned at 70% track use and is built at 55%
        (30.78 um).
      - Placed and routed trunk timing at SS; the top's global-route overflow
-     - closed (no overflow with the strips at 55%, runs 11 and 13; the
-       trunk meets setup at SS in the top's sign-off and in flat timing once
-       the partition's views carry an input slew limit, run 13, so the
-       mid-trunk repeater is not needed)
+     - closed (no overflow with the strips at 55%, runs 11 and 13. The
+       trunk met setup at SS in the top's sign-off and in flat timing once
+       the partition's views carried an input slew limit, run 13, so the
+       mid-trunk repeater is not needed. Runs 20 and 24 miss setup on the
+       trunk's hop into ``u_subcore3`` through clock skew, see Eland-TC
+       integration, Known limits)
    * - B3
      - Four accumulator SRAMs in one column (134.4 um) are taller than the
        partition.
@@ -139,7 +141,8 @@ exists and passes, and the status column says which rows are still open.
      - A 12 um south strip has no room beyond the result chain.
      - medium
      - The south strip was planned at 70% track use and is built at 55%
-       (18.36 um).
+       (18.36 um in runs 11 to 17, 18.63 um since run 20 for the top's 20
+       scan bits).
      - The top's global-route overflow map
      - closed (no overflow with the strips at 55% of their free tracks,
        run 11)
@@ -172,10 +175,11 @@ exists and passes, and the status column says which rows are still open.
      - Early static IR with the partition current map; the combined IR
        of both levels by location (``make combined-ir``)
      - closed on top run 20 with partition run 18, the pair that ``make
-       signoff`` built and signed off together: VDD 17.31 mV (2.47%) and
+       signoff`` built and checked together. VDD reads 17.31 mV (2.47%) and
        VSS 15.71 mV (2.24%) at 1.25 x against 3%, the worst points on
-       accumulator SRAMs; an estimate on the SRAMs' typical-only views.
-       Run 21's grid and power are run 18's
+       accumulator SRAMs, an estimate on the SRAMs' typical-only views.
+       Run 21's grid and power are run 18's, and top run 24 with partition
+       run 23 gives the same figures
    * - R4
      - It was not stated whether a fill's wait consumes the count, so a fill
        could overwrite operands that a GEMM reads, or the port could hang.

@@ -191,9 +191,9 @@ Commands
 --------
 
 A command is one 128-bit word on ``cmd_data``. The queue holds eight.
-``cmd_ready`` is a registered output, low while the core domain is in reset,
-while the queue is full, and low never while commands are being discarded
-after a preemption (see Preemption).
+``cmd_ready`` is a registered output. It is low while the core domain is in
+reset and while the queue is full, except that it stays high while commands
+are being discarded after a preemption (see Preemption).
 
 .. list-table::
    :header-rows: 1
@@ -279,25 +279,26 @@ enabled on the same semaphore, or if a reserved bit is set. A malformed command
 is dropped when it reaches the head of the queue, without waiting or
 signalling, and sets ``ERROR.BAD_COMMAND``.
 
-Commands issue strictly in queue order. A command at the head issues once
-each enabled wait is met (semaphore at least its count), and both counts are
-subtracted in the cycle that it issues. Each enabled signal adds one to its
-semaphore when the command completes, so two signals on one semaphore add
-two. A GEMM completes when its last
-accumulator write has been made, a STORE when its last beat has been taken on
-``res_*``, and a SYNC when every earlier command has completed. A SYNC issues
-only after every earlier command has completed.
+Commands are issued strictly in queue order. A command at the head is issued
+once each enabled wait is met (semaphore at least its count), and both counts
+are subtracted in the cycle that it is issued. Each enabled signal adds one
+to its semaphore when the command completes, so two signals on one semaphore
+add two. A GEMM completes when its last accumulator write has been made, a
+STORE when its last beat has been taken on ``res_*``, and a SYNC when every
+earlier command has completed. A SYNC is issued only after every earlier
+command has completed.
 
 GEMM and STORE commands use the accumulators and run one at a time. A GEMM may
 issue while the previous GEMM's last updates are still in the accumulator
-loop. The engine then keeps the spacing rule of the accumulator loop (see the
-specification, Accumulator loop) across the boundary. A STORE starts only
-after the last accumulator write of the command before it.
+loop. The engine then keeps the spacing rule of the accumulator loop
+(Eland-TC specification, Accumulator loop) across the boundary. A STORE
+starts only after the last accumulator write of the command before it.
 
 A GEMM computes, for every row ``i < M`` and column ``j < N`` of the tile,
 ``C[i][j] = (accumulate ? C[i][j] : 0) + sum over chunks of dot(A row i, B column j)``,
-with the rounding of the specification (Numerics). A STORE sends the whole
-64 x 64 accumulator array as 512 beats, whatever tile the GEMMs used.
+rounded as the specification gives (Eland-TC specification, Numerics). A
+STORE sends the whole 64 x 64 accumulator array as 512 beats, whatever tile
+the GEMMs used.
 
 Tile rows and sub-cores
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -565,7 +566,7 @@ Partition ports
 ---------------
 
 ``eland_subcore`` is placed four times. It has no handshake, because the top
-issues at most one operation a cycle and the partition's latencies are fixed.
+sends at most one operation a cycle and the partition's latencies are fixed.
 
 .. list-table::
    :header-rows: 1
@@ -669,9 +670,10 @@ issues at most one operation a cycle and the partition's latencies are fixed.
      - 8
      - Scan chain outputs
 
-Partition timing is fixed and given in ``eland_pkg``: a MAC issued at the
+The partition's latencies are set in ``eland_pkg``. A MAC issued at the
 partition pins in cycle ``t`` has its accumulator write made by cycle
-``t + ACC_WRITE_LATENCY``, and a READ issued in cycle ``t`` shows its data on
-``result_*`` in cycle ``t + READ_LATENCY``. A load and a MAC in the same cycle
-may name different buffers only. DRAIN and RELOAD raise ``status_busy`` within
-two cycles and drop it when done. ABORT stops a reload at once.
+``t + ACC_WRITE_LATENCY`` (11 cycles), and a READ issued in cycle ``t`` shows
+its data on ``result_*`` in cycle ``t + READ_LATENCY`` (3 cycles). A load and
+a MAC in the same cycle must name different buffers. DRAIN and RELOAD raise
+``status_busy`` within two cycles and drop it when done. ABORT stops a
+reload at once.
