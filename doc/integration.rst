@@ -334,8 +334,8 @@ output, so every stage of a stitched chain inverts.
    * - 32 to 41, the top's own flops, with the ``reg_clk`` flops and 2 lockup
        latches in the middle of chain 41
      - ``scan_in[41:32]``, ``scan_out[41:32]``
-     - 998 or 999 flops by the RTL count (9,981 in ten chains), at most
-       1,000 stages at the top's pins
+     - 997 to 999 flops (9,981 in ten chains, run 24's stitching report),
+       at most 1,000 stages at the top's pins
      - RTL, run 20
 
 Each partition stitches its eight chains itself

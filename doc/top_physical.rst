@@ -325,8 +325,8 @@ that it balanced against the flops with long chains of delay buffers, and
 its register tree, centred on the staging region where nearly all flops
 are, reached the few ungated flops east of it 150 to 200 ps late. The flow
 therefore builds the main tree, the east trees, the partitions' spine and
-the bank pairs' feeds as separate parts and joins them by hand (Eland-TC
-specification, Clocks and modes). The east trees and the pairs' registers
+the bank pairs' feeds as separate parts and joins them in a script of its
+own (Eland-TC specification, Clocks and modes). The east trees and the pairs' registers
 are built in the same tree build as the main tree, each under a temporary
 clock on its root buffer, and their roots are fed once every tree stands.
 
@@ -462,13 +462,26 @@ database, from parasitics that a session of its own extracts first:
   estimates give for the leaf edits. A feed tapped at a clock pin keeps one
   delay buffer, and the trunk's feeds keep theirs (its B gate's enable from
   the core reset is the worst setup path);
+- a flop that launches into a clock gate's enable with negative slack
+  takes its clock from higher in its own branch, at the first tree buffer
+  that comes the missing slack plus 30 ps earlier. A gate takes its clock
+  above the subtree it gates, 200 to 300 ps before the flops, so its enable
+  has that much less of the cycle. The one such flop in run 24 is the core
+  reset synchronizer's output stage, which sits beside ``rst_n`` at the
+  south-east corner and drives the enable of the trunk's B gate 270 um
+  away (-92.8 ps at SS after the leaf edits; sizing reached only -78.0 ps
+  in run 25). Its other endpoints gain the setup slack that they lose in
+  hold, and hold repair takes the rest, including its scan hop, since the
+  scan input keeps its hold check with ``scan_en`` held at 0 and shift
+  uses the same clock uncertainty;
 - setup is repaired by sizing and Vt swaps, hold with delay cells, then hold
   once more with the functional waiver between ``clk`` and ``reg_clk``
   lifted, which in shift is a real check; endpoints that repair leaves get a
   delay cell of their own while their setup slack allows;
-- the new and changed cells are legalized with every other cell locked, and
-  the nets whose connections or cells changed are routed again, with every
-  net on a cell within 2 um of a changed one.
+- the new and changed cells are legalized with every other cell locked, the
+  wires of every signal net are destroyed, and the detailed router routes
+  the whole die from the guides, with the global route updated for the
+  changed nets.
 
 A detailed route of this database takes about as long as the first one
 however few nets changed, since each of its first passes visits the whole
@@ -476,13 +489,15 @@ die, so all edits go into one session and one route. Buffering moves in
 setup repair stopped there on GRT-0703 or crashed after RSZ-0075, which is
 why setup repair is sizing alone.
 
-The stage (``make eco-top``) stands outside the chain: finishing still reads
-``route.odb``, until a trial has routed clean. Its first trial (run 25)
-stopped after 90 minutes of detailed routing with DRT-1231 on the scan input
-of a result-unit flop beside a new leaf buffer, a net that had kept its
-wires. Run 26 rerouted every net on a cell within 2 um of a changed one as
-well and stopped the same way, on the scan input of a fill-unit flop. Their
-figures before routing are in Runs (runs 25 and 26).
+The first two trials kept the wires of the nets that they did not change.
+Run 25, which rerouted only the touched nets, stopped after 90 minutes of
+detailed routing with DRT-1231 (a pin without an access point) on the scan
+input of a result-unit flop beside a new leaf buffer. Run 26 rerouted every
+net on a cell within 2 um of a changed one as well and stopped the same
+way, on the scan input of a fill-unit flop below a split leaf. Routing every
+net from the guides computes each access point afresh, as the route stage
+does, at about the same cost as those trials. Finishing reads the ECO's
+database, ``eco.odb``. The trials' figures are in Runs (runs 25 to 27).
 
 Finishing places plain fill in every Vt, writes ``final.odb`` and
 ``final.def`` before extraction, extracts with the kit's one rule set into
@@ -595,8 +610,8 @@ buffers and the clock stage ends at -4.4 ps.
 Open points
 -----------
 
-The misses of the top's last sign-off run (run 13), and the changes made
-for them that are not yet built, are listed in the integration document
+The misses of the top's latest sign-off run, and the changes made for them
+that are not yet built, are listed in the integration document
 (Eland-TC integration, Known limits). Two points belong to this level
 alone.
 
