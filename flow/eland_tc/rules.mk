@@ -22,7 +22,7 @@ TOP_ENV = FLOW_COMMON=$(abspath flow/common) TOP_BUILD=$(abspath $(TOP_BUILD)) \
 TOP_OPENROAD = env $(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS)
 
 .PHONY: abstract-top interim-views-top synth-top floorplan-top pdn-top ir-early-top place-top \
-	scan-top cts-top global-route-top route-top eco-top finish-top gds-top views-top backend-top check-scan-top clean-top
+	scan-top cts-top global-route-top route-top eco-top eco-swap-top finish-top gds-top views-top backend-top check-scan-top clean-top
 
 abstract-top: $(TOP_BUILD)/abstract/eland_subcore.lef
 synth-top: $(TOP_BUILD)/synth.v
@@ -35,6 +35,7 @@ cts-top: $(TOP_BUILD)/cts.odb
 global-route-top: $(TOP_BUILD)/global_route.odb
 route-top: $(TOP_BUILD)/route.odb
 eco-top: $(TOP_BUILD)/eco.odb
+eco-swap-top: $(TOP_BUILD)/eco_swap.odb
 finish-top: $(TOP_BUILD)/final.odb
 gds-top: $(TOP_BUILD)/final.gds
 views-top: $(foreach tag,ss tt ff,$(TOP_BUILD)/eland_tc_$(tag).lib) $(TOP_BUILD)/eland_tc.sdc
@@ -79,6 +80,9 @@ $(TOP_BUILD)/route.inputs: FORCE | $(SUBCORE_LIBS)
 
 $(TOP_BUILD)/eco.inputs: FORCE | $(SUBCORE_LIBS)
 	$(call content_stamp,$(TOP_BACKEND) $(TOP_FLOW)/eco.tcl)
+
+$(TOP_BUILD)/eco_swap.inputs: FORCE | $(SUBCORE_LIBS)
+	$(call content_stamp,$(TOP_BACKEND) $(TOP_FLOW)/eco_swap.tcl)
 
 $(TOP_BUILD)/finish.inputs: FORCE | $(SUBCORE_LIBS)
 	$(call content_stamp,$(TOP_BACKEND) $(TOP_FLOW)/finish.tcl constraints/eland_tc.shift.sdc)
@@ -165,9 +169,15 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.inputs
 	$(call logged,env ECO_STEP=edit $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco.log)
 	@grep -E '^eco:' $(TOP_BUILD)/eco.log
 
+# Vt swaps on the ECO's routed database, from its own extraction
+$(TOP_BUILD)/eco_swap.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_swap.inputs
+	$(call logged,env ECO_STEP=extract ECO_DB=eco $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco_swap_extract.log)
+	$(call logged,$(TOP_OPENROAD) $(TOP_FLOW)/eco_swap.tcl,$(TOP_BUILD)/eco_swap.log)
+	@grep -E '^eco:' $(TOP_BUILD)/eco_swap.log
+
 # One recipe writes the database, the DEF and the SPEF, so the GDS follows
 # every new finish.
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/parasitics/eland_tc.spef &: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/finish.inputs
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/parasitics/eland_tc.spef &: $(TOP_BUILD)/eco_swap.odb $(TOP_BUILD)/finish.inputs
 	$(call logged,$(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/finish.log)
 	@head -4 $(TOP_BUILD)/final_timing.rpt
 	@head -4 $(TOP_BUILD)/final_timing_shift.rpt

@@ -1,0 +1,159 @@
+# eland_tc Vt swaps on the routed ECO database
+source $::env(TOP_FLOW)/backend.tcl
+set build_dir $::top_build
+
+# ASAP7's Vt flavours of a cell share one footprint and one set of pin
+# shapes and differ only in their implant, so a swap keeps every wire. Run
+# 27's full route from the guides read -92.9 ps of setup at SS where the
+# ECO had estimated +1.2 ps. The parasitics come from eco.tcl's extract
+# session on eco.odb, and the constraints are read between them as there.
+set ::clock_tree_built 1
+open_stage $build_dir/eco.odb
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco_eco.spef
+}
+suppress_msg 1521
+read_sdc constraints/eland_tc.func.sdc
+unsuppress_msg 1521
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco_eco.spef
+}
+report_corner_timing $build_dir/eco_swap_before_timing.rpt {slow fast}
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+# A swap marks its nets for the global router, which must be started
+# for them (a session without it crashed in addDirtyNet). The guides
+# are updated, the wires stay.
+global_route -start_incremental
+
+# Delay cells stay as they are: a trial swapped an HB4xp67 for a BUFx4 of
+# the same footprint class, which has other pin shapes and gives up hold.
+set_dont_touch [get_cells -filter "ref_name =~ HB*"]
+repair_timing -setup -setup_margin 10 -sequence "vt_swap" -match_cell_footprint \
+    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
+    -skip_buffer_removal -skip_last_gasp
+unset_dont_touch [get_cells -filter "ref_name =~ HB*"]
+
+# Setup endpoints left by repair take a faster Vt on the cells that repair
+# does not swap (delay cells and the launching flop), walking back along the
+# input with the least setup slack. A swap stays only while the cell's
+# output keeps 10 ps of hold slack. In a trial the worst path ended in an
+# HB4xp67 at RVT (115 ps at SS) with 63 ps of hold slack at its flop.
+proc faster_cell {name} {
+    foreach {from to} {_L _SL _R _L} {
+        if {[regsub "${from}\$" $name $to faster]
+            && [[ord::get_db] findMaster $faster] ne "NULL"} {
+            return $faster
+        }
+    }
+    return ""
+}
+set ends {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+    -group_path_count 200 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+}
+set setup_swaps 0
+foreach name $ends {
+    set endpoint [get_pins $name]
+    set pin $endpoint
+    for {set depth 0} {$depth < 12 && [get_property $endpoint slack_max] < 0} {incr depth} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver]} break
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {![string match *_ASAP7_75t_* $master]} break
+        set inst [sta::sta_to_db_inst $cell]
+        while {[set faster [faster_cell [[$inst getMaster] getName]]] ne ""} {
+            set was [[$inst getMaster] getName]
+            $inst swapMaster [[ord::get_db] findMaster $faster]
+            if {[get_property $driver slack_min] < 10} {
+                $inst swapMaster [[ord::get_db] findMaster $was]
+                break
+            }
+            puts "eco: [get_full_name $cell] from $was to $faster for setup at $name"
+            incr setup_swaps
+        }
+        if {[string match SDF* $master]} break
+        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        set inputs [lsearch -all -inline -not -regexp [lmap input $inputs {get_full_name $input}] {/(CLK|SE)$}]
+        if {![llength $inputs]} break
+        set pin [get_pins [lindex [lsort -real -index 1 [lmap input $inputs \
+            {list $input [get_property [get_pins $input] slack_max]}]] 0 0]]
+    }
+}
+puts "eco: $setup_swaps cells swapped to a faster Vt on setup endpoints left by repair"
+
+# Hold endpoints take a slower Vt on the cells behind them while each
+# cell keeps 40 ps of setup slack, since no delay cell can be added
+# without a route. The walk follows the input with the least hold slack
+# back to the launching flop.
+proc slower_cell {name} {
+    foreach {from to} {_SL _L _L _R} {
+        if {[regsub "${from}\$" $name $to slower]
+            && [[ord::get_db] findMaster $slower] ne "NULL"} {
+            return $slower
+        }
+    }
+    return ""
+}
+set ends {}
+foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+        -group_path_count 200 -endpoint_path_count 1] {
+        lappend ends [get_full_name [get_property $path endpoint]]
+    }
+}
+set hold_swaps 0
+foreach name [lsort -unique $ends] {
+    set endpoint [get_pins $name]
+    for {set round 0} {$round < 6 && [get_property $endpoint slack_min] < 0} {incr round} {
+        set pin $endpoint
+        set done 0
+        for {set depth 0} {$depth < 8 && !$done} {incr depth} {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {![llength $driver]} break
+            set cell [get_cells -of_objects $driver]
+            if {![string match *_ASAP7_75t_* [get_property $cell ref_name]]} break
+            set slower [slower_cell [get_property $cell ref_name]]
+            if {$slower ne "" && [get_property $driver slack_max] > 40} {
+                puts "eco: [get_full_name $cell] from [get_property $cell ref_name] to $slower for hold at $name"
+                [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $slower]
+                incr hold_swaps
+                set done 1
+                break
+            }
+            set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+            set inputs [lsearch -all -inline -not -regexp [lmap input $inputs {get_full_name $input}] {/(CLK|SE)$}]
+            if {![llength $inputs] || [string match SDF* [get_property $cell ref_name]]} break
+            set pin [lindex [lsort -real -index 1 [lmap input $inputs {list $input [get_property [get_pins $input] slack_min]}]] 0 0]
+            set pin [get_pins $pin]
+        }
+        if {!$done} break
+    }
+}
+puts "eco: $hold_swaps cells swapped to a slower Vt for hold"
+global_route -end_incremental -congestion_report_file $build_dir/eco_swap_congestion.rpt
+
+# Only the Vt may differ: a trial without the skips above also sized
+# 26 cells up and swapped the pins of two.
+set swapped 0
+foreach inst [$block getInsts] {
+    set was [dict get $before [$inst getName]]
+    set now [[$inst getMaster] getName]
+    if {$was eq $now} continue
+    if {[regsub {_(SL|L|R)$} $was {} ] ne [regsub {_(SL|L|R)$} $now {}]} {
+        error "eco: [$inst getName] changed from $was to $now, not only in Vt"
+    }
+    incr swapped
+}
+puts "eco: $swapped cells changed Vt in all"
+report_corner_timing $build_dir/eco_swap_timing.rpt {slow fast}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 5] {
+    puts [format "eco: setup %.1f ps from %s to %s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+write_db $build_dir/eco_swap.odb
