@@ -496,8 +496,25 @@ input of a result-unit flop beside a new leaf buffer. Run 26 rerouted every
 net on a cell within 2 um of a changed one as well and stopped the same
 way, on the scan input of a fill-unit flop below a split leaf. Routing every
 net from the guides computes each access point afresh, as the route stage
-does, at about the same cost as those trials. Finishing reads the ECO's
-database, ``eco.odb``. The trials' figures are in Runs (runs 25 to 27).
+does, at about the same cost as those trials. The trials' figures are in
+Runs (runs 25 to 27).
+
+Run 27 routed clean from the guides, but the new wires were not the ones
+that repair had estimated: setup went from +1.2 ps estimated to -92.9 ps
+once extracted, on the result unit's collector, and hold to -1.3 ps at FF
+on one scan hop. A last stage (``flow/eland_tc/eco_swap.tcl``, ``make
+eco-swap-top``) therefore changes only the Vt of cells on the routed
+database. ASAP7's Vt flavours of a cell share the footprint and the pin
+shapes and differ in their implant alone, so every wire stays. Setup repair
+runs with Vt swaps only, with the delay cells held, since a trial let it
+replace an HB4xp67 with a BUFx4 of other pin shapes. Then the cells that
+repair leaves alone on a failing path (delay cells and the launching flop)
+take a faster Vt while their output keeps 10 ps of hold, and the cells
+behind a hold endpoint under 5 ps take a slower Vt while they keep 40 ps of
+setup. The stage checks that no cell changed in anything but its Vt. It
+stands outside the chain for now, and finishing reads ``eco.odb``: its
+first trial (run 28) met setup, but a finishing session on its database
+read hold misses on the fill port that its own session had not seen.
 
 Finishing places plain fill in every Vt, writes ``final.odb`` and
 ``final.def`` before extraction, extracts with the kit's one rule set into
@@ -520,8 +537,8 @@ clock driver into every arc. The files and their use are listed in the
 integration document (Eland-TC integration, Hand-off files).
 
 The targets are ``scan-top``, ``cts-top``, ``global-route-top``,
-``route-top``, ``eco-top``, ``finish-top``, ``gds-top``, ``views-top`` and
-``backend-top``, which builds the GDS and the views. The top reads the
+``route-top``, ``eco-top``, ``eco-swap-top``, ``finish-top``, ``gds-top``,
+``views-top`` and ``backend-top``, which builds the GDS and the views. The top reads the
 partition's views from its build folder by default, so ``make`` builds the
 partition first. ``make interim-views-top`` with ``SUBCORE_ABSTRACT``
 pointing at a folder of its own writes stand-ins from a partition database

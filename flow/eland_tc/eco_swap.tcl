@@ -87,10 +87,11 @@ foreach name $ends {
 }
 puts "eco: $setup_swaps cells swapped to a faster Vt on setup endpoints left by repair"
 
-# Hold endpoints take a slower Vt on the cells behind them while each
-# cell keeps 40 ps of setup slack, since no delay cell can be added
+# Hold endpoints under 5 ps take a slower Vt on the cells behind them while
+# each cell keeps 40 ps of setup slack, since no delay cell can be added
 # without a route. The walk follows the input with the least hold slack
-# back to the launching flop.
+# back to the launching flop. Flat timing of run 27 read hold 3.7 ps worse
+# than this session on the same endpoints, hence the margin.
 proc slower_cell {name} {
     foreach {from to} {_SL _L _L _R} {
         if {[regsub "${from}\$" $name $to slower]
@@ -102,7 +103,7 @@ proc slower_cell {name} {
 }
 set ends {}
 foreach corner {fast slow} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 5 \
         -group_path_count 200 -endpoint_path_count 1] {
         lappend ends [get_full_name [get_property $path endpoint]]
     }
@@ -110,7 +111,7 @@ foreach corner {fast slow} {
 set hold_swaps 0
 foreach name [lsort -unique $ends] {
     set endpoint [get_pins $name]
-    for {set round 0} {$round < 6 && [get_property $endpoint slack_min] < 0} {incr round} {
+    for {set round 0} {$round < 6 && [get_property $endpoint slack_min] < 5} {incr round} {
         set pin $endpoint
         set done 0
         for {set depth 0} {$depth < 8 && !$done} {incr depth} {
