@@ -511,10 +511,17 @@ replace an HB4xp67 with a BUFx4 of other pin shapes. Then the cells that
 repair leaves alone on a failing path (delay cells and the launching flop)
 take a faster Vt while their output keeps 10 ps of hold, and the cells
 behind a hold endpoint under 5 ps take a slower Vt while they keep 40 ps of
-setup. The stage checks that no cell changed in anything but its Vt. It
-stands outside the chain for now, and finishing reads ``eco.odb``: its
-first trial (run 28) met setup, but a finishing session on its database
-read hold misses on the fill port that its own session had not seen.
+setup. The stage checks that no cell changed in anything but its Vt and
+that every signal net keeps its wires, and finishing reads its database.
+
+The global router must be started in incremental mode for the swaps that
+repair makes, or the session crashes, but it is never ended there. Ending
+it drops the wires of every net on a changed cell so that a detailed route
+can take them again: in a probe on the partition's routed database, 20
+swapped cells left 40 nets without wires. That was the cause of run 28's
+false hold misses, where the finishing session extracted the nets of 523
+swapped cells as unrouted and read the fill port 35 ps faster than the swap
+session had.
 
 Finishing places plain fill in every Vt, writes ``final.odb`` and
 ``final.def`` before extraction, extracts with the kit's one rule set into

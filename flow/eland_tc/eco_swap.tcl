@@ -24,9 +24,23 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-# A swap marks its nets for the global router, which must be started
-# for them (a session without it crashed in addDirtyNet). The guides
-# are updated, the wires stay.
+proc signal_nets_with_wires {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+set wired_before [signal_nets_with_wires $block]
+
+# A swap by repair_timing marks its nets for the global router, which must
+# be started for them (a session without it crashed in addDirtyNet). The
+# incremental run is never ended, since global_route -end_incremental
+# drops the wires of every net on a changed cell for a new detailed route:
+# run 28's finishing session then extracted 523 cells' nets with no wire
+# and read hold misses of up to 34.6 ps that were not there.
 global_route -start_incremental
 
 # Delay cells stay as they are: a trial swapped an HB4xp67 for a BUFx4 of
@@ -137,7 +151,6 @@ foreach name [lsort -unique $ends] {
     }
 }
 puts "eco: $hold_swaps cells swapped to a slower Vt for hold"
-global_route -end_incremental -congestion_report_file $build_dir/eco_swap_congestion.rpt
 
 # Only the Vt may differ: a trial without the skips above also sized
 # 26 cells up and swapped the pins of two.
@@ -152,6 +165,11 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "eco: $swapped cells changed Vt in all"
+set wired_after [signal_nets_with_wires $block]
+if {$wired_after != $wired_before} {
+    error "eco: [expr {$wired_before - $wired_after}] signal nets lost their wires"
+}
+puts "eco: $wired_after signal nets keep their wires"
 report_corner_timing $build_dir/eco_swap_timing.rpt {slow fast}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 5] {
     puts [format "eco: setup %.1f ps from %s to %s" [get_property $path slack] \

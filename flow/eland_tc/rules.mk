@@ -169,9 +169,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.inputs
 	$(call logged,env ECO_STEP=edit $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco.log)
 	@grep -E '^eco:' $(TOP_BUILD)/eco.log
 
-# Vt swaps on the ECO's routed database, from its own extraction. The stage
-# stands outside the chain, and finishing reads eco.odb, until a trial meets
-# hold as well as setup once finished and extracted.
+# Vt swaps on the ECO's routed database, from its own extraction
 $(TOP_BUILD)/eco_swap.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_swap.inputs
 	$(call logged,env ECO_STEP=extract ECO_DB=eco $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco_swap_extract.log)
 	$(call logged,$(TOP_OPENROAD) $(TOP_FLOW)/eco_swap.tcl,$(TOP_BUILD)/eco_swap.log)
@@ -179,7 +177,7 @@ $(TOP_BUILD)/eco_swap.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_swap.inputs
 
 # One recipe writes the database, the DEF and the SPEF, so the GDS follows
 # every new finish.
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/parasitics/eland_tc.spef &: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/finish.inputs
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/parasitics/eland_tc.spef &: $(TOP_BUILD)/eco_swap.odb $(TOP_BUILD)/finish.inputs
 	$(call logged,$(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/finish.log)
 	@head -4 $(TOP_BUILD)/final_timing.rpt
 	@head -4 $(TOP_BUILD)/final_timing_shift.rpt
