@@ -460,10 +460,12 @@ read once for each copy, as ``make flat-timing`` reads them.
 Known limits
 ------------
 
-The partition as built in run 23 is signed off (``SIGNOFF PASS``). The top
-as built in run 24 on run 23's views is not: its sign-off run ends
-``SIGNOFF OPEN`` (25 checks passed), with every failing check on the pending
-list (``signoff/pending``). Each row names the run that made its figure.
+The partition as built in run 29 is signed off (``SIGNOFF PASS``, the same
+figures as runs 21, 23 and 27). The top as built in run 27 on run 23's
+views, which run 29 repeats, is not. Its sign-off run fails on slack and
+leaves the clocks and the DRC ``tool:`` row open, with every other check
+passed. ``signoff/pending`` lists each miss, and each row below names the
+run that made its figure.
 
 .. list-table::
    :header-rows: 1
@@ -474,55 +476,40 @@ list (``signoff/pending``). Each row names the run that made its figure.
      - Run
      - Cause and state
    * - Top setup
-     - -127.4 ps at SS on 319 endpoints, ``u_trunk.u_b`` into
-       ``u_subcore3``
-     - 24
-     - Once routed, ``u_subcore3``'s clock pin came 37 ps ahead of the top's
-       flops and the hop's repeaters are BUFx2 and BUFx3. An ECO on the
-       routed database (run 25) met that hop by sizing. Its worst path was
-       then the core reset into the enable of the trunk's B gate, -78.0 ps
-       before rerouting, and its reroute stopped with DRT-1231 (runs 25 and
-       26). The flow now finishes from the ECO's database, with every signal
-       net routed again from the guides, and no run has built it yet
+     - -92.9 ps at SS on 149 endpoints, ``u_result.delay_select`` into the
+       collector
+     - 27
+     - The ECO's full route from the guides gave the collector path other
+       wires than repair had estimated (+1.2 ps), and the collector's gated
+       flops are clocked 98 ps before the launching flop. A stage that
+       changes only the Vt of cells on the routed database read -2.8 ps in
+       its trial (run 28) and is now part of the flow, not yet signed off
    * - Top hold
-     - -24.7 ps at SS and -17.1 ps at FF on ``cmd_data`` into the command
-       queue, whose gates are clocked late for their ``cmd_valid`` enables
-     - 24
-     - The ECO's hold repair reached +6.9 ps at FF before rerouting (run 25)
-   * - Top hold in shift
-     - -61.2 ps at FF from ``u_register_port.core_rdata`` (``clk``) into
-       ``reg_rdata`` (``reg_clk``)
-     - 24
-     - ``reg_clk``'s trees spread to 88.9 ps once routed (11.5 ps at the
-       tree stage). The ECO repairs this crossing's hold with the
-       functional waiver between the clocks lifted (run 25)
-   * - Slew
-     - 44 pins over at SS, 25 at TT and 40 at FF, worst ``wire24051/A`` at
-       0.396 ns against 0.32 ns
-     - 24
-     - The ECO's slew repair left none on its parasitics (run 25)
+     - -2.2 ps at FF in both modes on ``fill_addr[7]`` into the fill unit
+       (3 endpoints); hold at SS met
+     - 27
+     - The Vt-swap stage lifts hold endpoints under 5 ps by slower Vt on
+       the cells behind them (+3.5 ps at FF in run 28's own session)
    * - Clocks
-     - Port registers up to 58.2 ps from the mean at SS against 50 ps (175
-       of 2,217, the fill unit's gated subtrees). Clock-pin slew up to
-       119.4 ps at TT against 60 ps on 157 pins, worst
-       ``u_trunk.control_out[20]``
-     - 24
-     - The slew comes from the wire on leaves 60 to 160 um long and on east
-       tree leaves whose drivers were legalized 30 to 60 um away. The ECO
-       splits those leaves or moves their drivers back (run 25)
+     - Port registers up to 64.6 ps from the mean at SS against 50 ps (44
+       of 2,217, fill entries). Clock-pin slew up to 133.4 ps at TT against
+       60 ps on 7 pins, worst ``u_register_port.core_rdata[11]``
+     - 27
+     - Open. The ECO balances the feeds on the first route's extracted
+       wires, and its own route moves some leaves again
    * - Flat timing
-     - Setup -124.2 ps at SS, hold -37.6 ps at SS, shift hold -61.2 ps at
-       FF, the same paths as the top's own sign-off
-     - 24 and 23
+     - Setup -92.9 ps at SS, hold -5.0 ps at FF in both modes on
+       ``fill_addr``, ``cmd_data`` and ``core_rdata`` endpoints
+     - 27 and 29
      - As the rows above
    * - Top DRC (``tool:`` row)
      - 2,161 M4.W.3 markers, each on an M4 via pad on an SRAM supply pin
        inside a partition. The top's DRC draws neither the layout nor the
        LEF pins of an SRAM inside a hardened partition, so the pads stand
        alone there. The partition's own DRC, which draws those pins, passes.
-     - 24
+     - 27
      - None, because this is a limit of the sign-off command. Runs 13 to 15,
-       20 and 24 show it, and signoff 1.6d gives the same markers on run 24
+       20, 24 and 27 show it, and signoff 1.6d gives the same markers
    * - SRAM views
      - Typical only, with no layout
      - all
