@@ -35,27 +35,19 @@ proc signal_nets_with_wires {block} {
 }
 set wired_before [signal_nets_with_wires $block]
 
-# A swap by repair_timing marks its nets for the global router, which must
-# be started for them (a session without it crashed in addDirtyNet). The
-# incremental run is never ended, since global_route -end_incremental
-# drops the wires of every net on a changed cell for a new detailed route:
-# run 28's finishing session then extracted 523 cells' nets with no wire
-# and read hold misses of up to 34.6 ps that were not there.
+# Every swap is made here with swapMaster, and repair_timing is not used:
+# inside an incremental global route it dropped the wires of 851 nets on
+# the cells it changed (this stage's check, on run 30's database), and
+# ending the incremental run does the same for every changed cell (run 28's
+# finishing session extracted 523 cells' nets with no wire and read hold
+# misses of up to 34.6 ps that were not there). The incremental run is
+# started so that the swaps' callbacks find the router, and never ended.
 global_route -start_incremental
 
-# Delay cells stay as they are: a trial swapped an HB4xp67 for a BUFx4 of
-# the same footprint class, which has other pin shapes and gives up hold.
-set_dont_touch [get_cells -filter "ref_name =~ HB*"]
-repair_timing -setup -setup_margin 10 -sequence "vt_swap" -match_cell_footprint \
-    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
-    -skip_buffer_removal -skip_last_gasp
-unset_dont_touch [get_cells -filter "ref_name =~ HB*"]
-
-# Setup endpoints left by repair take a faster Vt on the cells that repair
-# does not swap (delay cells and the launching flop), walking back along the
-# input with the least setup slack. A swap stays only while the cell's
-# output keeps 10 ps of hold slack. In a trial the worst path ended in an
-# HB4xp67 at RVT (115 ps at SS) with 63 ps of hold slack at its flop.
+# Each failing setup endpoint walks back along the input with the least
+# setup slack, and every cell on the way takes a faster Vt while its output
+# keeps 10 ps of hold slack. The flop that launches the path is the last
+# cell tried. Rounds repeat while any endpoint stays under the 2 ps target.
 proc faster_cell {name} {
     foreach {from to} {_L _SL _R _L} {
         if {[regsub "${from}\$" $name $to faster]
@@ -65,41 +57,47 @@ proc faster_cell {name} {
     }
     return ""
 }
-set ends {}
-foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
-    -group_path_count 200 -endpoint_path_count 1] {
-    lappend ends [get_full_name [get_property $path endpoint]]
-}
+set setup_target 2
 set setup_swaps 0
-foreach name $ends {
-    set endpoint [get_pins $name]
-    set pin $endpoint
-    for {set depth 0} {$depth < 12 && [get_property $endpoint slack_max] < 0} {incr depth} {
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {![llength $driver]} break
-        set cell [get_cells -of_objects $driver]
-        set master [get_property $cell ref_name]
-        if {![string match *_ASAP7_75t_* $master]} break
-        set inst [sta::sta_to_db_inst $cell]
-        while {[set faster [faster_cell [[$inst getMaster] getName]]] ne ""} {
-            set was [[$inst getMaster] getName]
-            $inst swapMaster [[ord::get_db] findMaster $faster]
-            if {[get_property $driver slack_min] < 10} {
-                $inst swapMaster [[ord::get_db] findMaster $was]
-                break
-            }
-            puts "eco: [get_full_name $cell] from $was to $faster for setup at $name"
-            incr setup_swaps
-        }
-        if {[string match SDF* $master]} break
-        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
-        set inputs [lsearch -all -inline -not -regexp [lmap input $inputs {get_full_name $input}] {/(CLK|SE)$}]
-        if {![llength $inputs]} break
-        set pin [get_pins [lindex [lsort -real -index 1 [lmap input $inputs \
-            {list $input [get_property [get_pins $input] slack_max]}]] 0 0]]
+foreach round {1 2 3 4} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
+        -group_path_count 1000 -endpoint_path_count 1] {
+        lappend ends [get_full_name [get_property $path endpoint]]
     }
+    set swaps_before $setup_swaps
+    foreach name $ends {
+        set endpoint [get_pins $name]
+        set pin $endpoint
+        for {set depth 0} {$depth < 24 && [get_property $endpoint slack_max] < $setup_target} {incr depth} {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {![llength $driver]} break
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {![string match *_ASAP7_75t_* $master]} break
+            set inst [sta::sta_to_db_inst $cell]
+            while {[set faster [faster_cell [[$inst getMaster] getName]]] ne ""} {
+                set was [[$inst getMaster] getName]
+                $inst swapMaster [[ord::get_db] findMaster $faster]
+                if {[get_property $driver slack_min] < 10} {
+                    $inst swapMaster [[ord::get_db] findMaster $was]
+                    break
+                }
+                puts "eco: [get_full_name $cell] from $was to $faster for setup at $name"
+                incr setup_swaps
+            }
+            if {[string match SDF* $master]} break
+            set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+            set inputs [lsearch -all -inline -not -regexp [lmap input $inputs {get_full_name $input}] {/(CLK|SE)$}]
+            if {![llength $inputs]} break
+            set pin [get_pins [lindex [lsort -real -index 1 [lmap input $inputs \
+                {list $input [get_property [get_pins $input] slack_max]}]] 0 0]]
+        }
+    }
+    puts "eco: setup round $round, [llength $ends] endpoints under the target, [expr {$setup_swaps - $swaps_before}] swaps"
+    if {$setup_swaps == $swaps_before} break
 }
-puts "eco: $setup_swaps cells swapped to a faster Vt on setup endpoints left by repair"
+puts "eco: $setup_swaps cells swapped to a faster Vt for setup"
 
 # Hold endpoints under 5 ps take a slower Vt on the cells behind them while
 # each cell keeps 40 ps of setup slack, since no delay cell can be added
@@ -152,8 +150,7 @@ foreach name [lsort -unique $ends] {
 }
 puts "eco: $hold_swaps cells swapped to a slower Vt for hold"
 
-# Only the Vt may differ: a trial without the skips above also sized
-# 26 cells up and swapped the pins of two.
+# Only the Vt may differ, and every wire must stay
 set swapped 0
 foreach inst [$block getInsts] {
     set was [dict get $before [$inst getName]]
