@@ -41,6 +41,13 @@ sdc = ["constraints/eland_subcore.func.sdc"]
 name = "shift"
 sdc = ["constraints/eland_subcore.shift.sdc"]
 
+# The top leaves result_valid open, so this bench drives the partition alone.
+[[extra_bench]]
+top = "eland_subcore_tb"
+files = ["tb/eland_subcore_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/sram/fakeregfile_128x64.sv"]
