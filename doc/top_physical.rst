@@ -505,23 +505,25 @@ once extracted, on the result unit's collector, and hold to -1.3 ps at FF
 on one scan hop. A last stage (``flow/eland_tc/eco_swap.tcl``, ``make
 eco-swap-top``) therefore changes only the Vt of cells on the routed
 database. ASAP7's Vt flavours of a cell share the footprint and the pin
-shapes and differ in their implant alone, so every wire stays. Setup repair
-runs with Vt swaps only, with the delay cells held, since a trial let it
-replace an HB4xp67 with a BUFx4 of other pin shapes. Then the cells that
-repair leaves alone on a failing path (delay cells and the launching flop)
-take a faster Vt while their output keeps 10 ps of hold, and the cells
-behind a hold endpoint under 5 ps take a slower Vt while they keep 40 ps of
-setup. The stage checks that no cell changed in anything but its Vt and
-that every signal net keeps its wires, and finishing reads its database.
+shapes and differ in their implant alone, so every wire stays. From each
+setup endpoint under 2 ps at SS, the stage walks back along the input with
+the least slack and gives every cell on the way a faster Vt while its output
+keeps 10 ps of hold, the launching flop last, in rounds until no endpoint
+gains. Then the cells behind each hold endpoint under 5 ps take a slower Vt
+while they keep 40 ps of setup. The stage checks that no cell changed in
+anything but its Vt and that every signal net keeps its wires, and
+finishing reads its database.
 
-The global router must be started in incremental mode for the swaps that
-repair makes, or the session crashes, but it is never ended there. Ending
-it drops the wires of every net on a changed cell so that a detailed route
-can take them again: in a probe on the partition's routed database, 20
-swapped cells left 40 nets without wires. That was the cause of run 28's
-false hold misses, where the finishing session extracted the nets of 523
-swapped cells as unrouted and read the fill port 35 ps faster than the swap
-session had.
+Every swap is the stage's own, and the global router is started in
+incremental mode but never ended. Both the end of an incremental run and
+``repair_timing`` inside one drop the wires of the nets on a changed cell so
+that a detailed route can take them again. In a probe on the partition's
+routed database, 20 swapped cells left 40 nets without wires at the end of
+the incremental run. That was the cause of run 28's false hold misses,
+where the finishing session extracted the nets of 523 swapped cells as
+unrouted and read the fill port 35 ps faster than the swap session had. In
+run 30, ``repair_timing`` with Vt swaps alone dropped the wires of 851 nets,
+which the wire check caught.
 
 Finishing places plain fill in every Vt, writes ``final.odb`` and
 ``final.def`` before extraction, extracts with the kit's one rule set into
