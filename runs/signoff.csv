@@ -27,11 +27,11 @@ eland_tc,die_area_um2,128990
 eland_tc,excepted_endpoints,230
 eland_tc,exceptions,13
 eland_tc,gemm_fp8_cycles_at_length_8,8686.5
-eland_tc,hold_slack_ns,-0.002164
+eland_tc,hold_slack_ns,0.001454
 eland_tc,max_delays_ns,18
 eland_tc,period_ns,1
-eland_tc,power_mw,288.421
-eland_tc,setup_slack_ns,-0.09286
+eland_tc,power_mw,288.432
+eland_tc,setup_slack_ns,-0.002753
 eland_tc,synth_cells,32267
 eland_tc,timed_endpoints,47114
 eland_tc,wire_length_um,1.08244e+06
