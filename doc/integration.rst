@@ -461,11 +461,10 @@ Known limits
 ------------
 
 The partition as built in run 29 is signed off (``SIGNOFF PASS``, the same
-figures as runs 21, 23 and 27). The top as built in run 27 on run 23's
-views, which run 29 repeats, is not. Its sign-off run fails on slack and
-leaves the clocks and the DRC ``tool:`` row open, with every other check
-passed. ``signoff/pending`` lists each miss, and each row below names the
-run that made its figure.
+figures as runs 21, 23 and 27). The top as built in run 30 on its views is
+not. Its sign-off run ends ``SIGNOFF OPEN`` with 26 checks passed, open on
+slack, clocks and the DRC ``tool:`` row. ``signoff/pending`` lists each
+miss, and each row below names the run that made its figure.
 
 .. list-table::
    :header-rows: 1
@@ -476,40 +475,33 @@ run that made its figure.
      - Run
      - Cause and state
    * - Top setup
-     - -92.9 ps at SS on 149 endpoints, ``u_result.delay_select`` into the
-       collector
-     - 27
-     - The ECO's full route from the guides gave the collector path other
-       wires than repair had estimated (+1.2 ps), and the collector's gated
-       flops are clocked 98 ps before the launching flop. A stage that
-       changes only the Vt of cells on the routed database read -2.8 ps in
-       its trial (run 28) and is now part of the flow, not yet signed off
-   * - Top hold
-     - -2.2 ps at FF in both modes on ``fill_addr[7]`` into the fill unit
-       (3 endpoints); hold at SS met
-     - 27
-     - The Vt-swap stage lifts hold endpoints under 5 ps by slower Vt on
-       the cells behind them (+3.5 ps at FF in run 28's own session)
+     - -2.8 ps at SS on one endpoint, ``u_trunk.u_a.q[133]`` into
+       ``u_subcore3/issue_a_index[5]``
+     - 30
+     - The hop's repeaters (BUFx2, BUFx3) are already at SLVT, so only
+       sizing, and with it a new route, can speed it up. Hold is met in
+       both modes (+1.5 ps at FF)
    * - Clocks
      - Port registers up to 64.6 ps from the mean at SS against 50 ps (44
        of 2,217, fill entries). Clock-pin slew up to 133.4 ps at TT against
        60 ps on 7 pins, worst ``u_register_port.core_rdata[11]``
-     - 27
+     - 27 and 30
      - Open. The ECO balances the feeds on the first route's extracted
        wires, and its own route moves some leaves again
    * - Flat timing
-     - Setup -92.9 ps at SS, hold -5.0 ps at FF in both modes on
-       ``fill_addr``, ``cmd_data`` and ``core_rdata`` endpoints
-     - 27 and 29
+     - Setup -2.5 ps at SS on the same hop, hold -1.4 ps at FF in both
+       modes on ``cmd_data[74]`` into the command queue, which the top's
+       own sign-off meets
+     - 30 and 29
      - As the rows above
    * - Top DRC (``tool:`` row)
      - 2,161 M4.W.3 markers, each on an M4 via pad on an SRAM supply pin
        inside a partition. The top's DRC draws neither the layout nor the
        LEF pins of an SRAM inside a hardened partition, so the pads stand
        alone there. The partition's own DRC, which draws those pins, passes.
-     - 27
+     - 30
      - None, because this is a limit of the sign-off command. Runs 13 to 15,
-       20, 24 and 27 show it, and signoff 1.6d gives the same markers
+       20, 24, 27 and 30 show it, and signoff 1.6d gives the same markers
    * - SRAM views
      - Typical only, with no layout
      - all
