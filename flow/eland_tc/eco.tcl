@@ -233,6 +233,20 @@ proc slew_at {iterm} {
 set extracted [measure]
 puts "eco: clock arrivals at [dict size $extracted] sinks"
 
+# Extracted arrival of clk at the output of each tree buffer, in ps
+set buffer_outputs [dict create]
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        dict set buffer_outputs [pin_of $output] [$inst getName]
+    }
+}
+set buffer_times [dict create]
+foreach {pin arrival} [clock_arrivals [dict keys $buffer_outputs] clk slow] {
+    dict set buffer_times [dict get $buffer_outputs $pin] [expr {$arrival * 1e12}]
+}
+
 # Leaf nets: buffer-driven nets with sinks on them, with the worst sink slew
 # on the extracted wires
 set leaves {}
@@ -353,6 +367,30 @@ proc split_sinks {sinks} {
     return [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
 }
 
+# A split leaf's halves are split again until each spans at most 50 um.
+# A single split left a half of 6 sinks across 134 um below
+# eco_clock_leaf_232 in run 30, and its far sink,
+# u_register_port.core_rdata[11], read 133.4 ps of slew at TT. Every part
+# hangs on the leaf net, so all parts keep one depth.
+proc bisect_sinks {sinks} {
+    lassign [centroid $sinks] x y width height
+    if {[llength $sinks] < 2 || max($width, $height) <= $::long_leaf} {
+        return [list $sinks]
+    }
+    set parts {}
+    foreach half [split_sinks $sinks] {
+        lappend parts {*}[bisect_sinks $half]
+    }
+    return $parts
+}
+proc split_leaf {sinks} {
+    set parts {}
+    foreach half [split_sinks $sinks] {
+        lappend parts {*}[bisect_sinks $half]
+    }
+    return $parts
+}
+
 set moved 0
 set split 0
 dict for {group members} $group_leaves {
@@ -369,7 +407,7 @@ dict for {group members} $group_leaves {
             lassign $leaf net driver sinks worst
             lassign [centroid $sinks] x y width height
             if {max($width, $height) > $long_leaf / 2 && [llength $sinks] > 1} {
-                buffer_sinks $leaf [split_sinks $sinks]
+                buffer_sinks $leaf [split_leaf $sinks]
                 incr split
             } else {
                 buffer_sinks $leaf [list $sinks]
@@ -383,9 +421,9 @@ dict for {group members} $group_leaves {
         if {$worst <= $slew_bar} continue
         lassign [centroid $sinks] x y width height
         if {[lsearch -exact $long_members $leaf] >= 0} {
-            buffer_sinks $leaf [split_sinks $sinks]
+            buffer_sinks $leaf [split_leaf $sinks]
             incr split
-            puts $channel [format "leaf %s: %.1f ps, %d sinks split in two" [$net getName] $worst [llength $sinks]]
+            puts $channel [format "leaf %s: %.1f ps, %d sinks split" [$net getName] $worst [llength $sinks]]
             continue
         }
         lassign [$driver getLocation] dx dy
@@ -530,6 +568,132 @@ proc change_delays {name change} {
     }
 }
 
+# Port registers are the flops that a port's path starts or ends at, and
+# sign-off holds their clock arrivals within 50 ps of their mean at every
+# corner (5% of the period). In runs 27 and 30 the fill entry g_entry[0]'s
+# leaves 10 to 12 came up to 64.6 ps after that mean at SS: their parent net
+# crosses 75 um to them and extracted 35 ps slower than the same net of the
+# other three entries, and the route stage's extraction showed the same. A
+# leaf whose port registers are expected more than 40 ps after the mean
+# takes its input from higher in its own branch, below the same clock gate
+# or feed: the first net whose driver's extracted output comes at least the
+# lateness less 30 ps earlier than the leaf's present parent's.
+proc port_registers {} {
+    set names [dict create]
+    set seen [dict create]
+    set forward {}
+    set backward {}
+    foreach bterm [$::block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match scan_* [$bterm getName]]} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend forward $net
+        } else {
+            lappend backward $net
+        }
+    }
+    # forward from the inputs through logic to the flops that they reach
+    for {set i 0} {$i < [llength $forward]} {incr i} {
+        set net [lindex $forward $i]
+        if {[dict exists $seen f[$net getName]]} continue
+        dict set seen f[$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                dict set names [$inst getName] 1
+            } elseif {![regexp {^(ICG|eland_subcore|fakeram)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend forward [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    # backward from the outputs through logic to the flops that drive them
+    for {set i 0} {$i < [llength $backward]} {incr i} {
+        set net [lindex $backward $i]
+        if {[dict exists $seen b[$net getName]]} continue
+        dict set seen b[$net getName] 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            dict set names [$inst getName] 1
+        } elseif {![regexp {^(ICG|eland_subcore|fakeram)} $master]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend backward [$input getNet]
+                }
+            }
+        }
+    }
+    return $names
+}
+set late_bar 40.0
+set late_target 30.0
+set port_flops [port_registers]
+set port_sinks [lmap iterm $clk_flops {expr {[dict exists $port_flops [[$iterm getInst] getName]] ? $iterm : [continue]}}]
+set port_mean [mean_of $expected $port_sinks]
+set port_set [dict create]
+foreach iterm $port_sinks {
+    dict set port_set $iterm 1
+}
+puts $channel [format "port registers: %d on clk, expected mean %.1f ps" [llength $port_sinks] $port_mean]
+set reparented 0
+foreach leaf $leaves {
+    lassign $leaf net driver sinks worst
+    set ports {}
+    foreach iterm $sinks {
+        if {[$iterm getNet] ne $net} {
+            set ports {}
+            break
+        }
+        if {[dict exists $port_set $iterm]} {
+            lappend ports [dict get $expected $iterm]
+        }
+    }
+    if {![llength $ports]} continue
+    set late [expr {[tcl::mathfunc::max {*}$ports] - $port_mean}]
+    if {$late <= $late_bar} continue
+    set input [$driver findITerm A]
+    set parent [[$input getNet] getFirstOutput]
+    if {$parent eq "NULL" || ![dict exists $buffer_times [[$parent getInst] getName]]} continue
+    set start [dict get $buffer_times [[$parent getInst] getName]]
+    set above_net NULL
+    set source $parent
+    while {1} {
+        set inst [$source getInst]
+        if {[feed_name [$inst getName]]} break
+        set above [[$inst findITerm A] getNet]
+        set source [$above getFirstOutput]
+        if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]
+            || ![dict exists $buffer_times [[$source getInst] getName]]} break
+        set gain [expr {$start - [dict get $buffer_times [[$source getInst] getName]]}]
+        if {$gain >= $late - $late_target} {
+            set above_net $above
+            break
+        }
+    }
+    if {$above_net eq "NULL"} {
+        puts $channel [format "leaf %s: port registers %.1f ps after the mean, no net high enough in its branch; left" \
+            [$net getName] $late]
+        continue
+    }
+    $input disconnect
+    $input connect $above_net
+    incr reparented
+    foreach iterm $sinks {
+        dict set expected $iterm [expr {[dict get $expected $iterm] - $gain}]
+    }
+    puts $channel [format "leaf %s: port registers %.1f ps after the mean, driver now on %s, %.1f ps earlier" \
+        [$net getName] $late [$above_net getName] $gain]
+}
+puts "eco: $reparented leaves with late port registers moved up their branches"
+
 foreach feed $feeds {
     lassign $feed name sinks
     set change [expr {[dict exists $changes $name] ? [dict get $changes $name] : 0}]
@@ -648,7 +812,16 @@ puts "eco: [dict size $launches] flops launch into clock-gate enables with negat
 # crashed after makeBufferedNet failed on the trunk's hop (RSZ-0075).
 repair_design -slew_margin 10 -max_utilization 85
 puts "eco: [sta::max_slew_violation_count] pins over their slew limit after repair"
+# Paths into the partitions cross the top's longest wires, and they lost
+# the most between this session's estimate and the routed extraction: in
+# run 30 the trunk's hop into u_subcore3 kept -2.8 ps at SS after the Vt
+# swaps, on repeaters already at SLVT that only sizing can speed up. Setup
+# repair therefore sees 20 ps more uncertainty at the partitions' clock
+# pins (50 ps against the constraints' 30), in this session only.
+set partition_clocks [get_pins u_subcore*/clk]
+set_clock_uncertainty -setup 50 $partition_clocks
 repair_timing -setup -setup_margin 15 -max_utilization 85 -sequence "vt_swap,sizeup,swap"
+unset_clock_uncertainty -setup $partition_clocks
 free_delay_cells
 repair_timing -hold -hold_margin 8 -setup_margin 10 -max_utilization 85
 
@@ -666,20 +839,28 @@ repair_timing -hold -hold_margin 8 -setup_margin 10 -max_utilization 85
 # Repair leaves a few hold endpoints (RSZ-0064): cmd_data into the command
 # queue stayed at -25.4 ps at SS in a trial, with 79.8 ps of setup slack at
 # the flop. Such a pin gets a delay cell of its own while its setup slack
-# allows, up to three in a row. Slacks are in ps.
+# allows, up to three in a row. A path from an input port is held to 8 ps:
+# its budget counts from the mean clock arrival at the registers, and flat
+# timing, whose mean takes in the partitions' flops, read it 2.9 ps worse
+# than this level's own sign-off (run 30: -1.4 ps at FF on cmd_data[74]).
+# Slacks are in ps.
+set port_hold_margin 8
 set hold_cells 0
 foreach round {1 2 3} {
-    set names {}
+    set ends [dict create]
     foreach corner {slow fast} {
-        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $port_hold_margin \
             -group_path_count 1000 -endpoint_path_count 1] {
-            lappend names [get_full_name [get_property $path endpoint]]
+            set start [get_property $path startpoint]
+            if {[get_property $path slack] < 0 || [$start is_top_level_port]} {
+                set end [get_property $path endpoint]
+                dict set ends [get_full_name $end] $end
+            }
         }
     }
     set added 0
-    foreach name [lsort -unique $names] {
-        set pin [get_pins -quiet $name]
-        if {![llength $pin] || [get_property $pin direction] ne "input"
+    foreach pin [dict values $ends] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"
             || [get_property $pin slack_max] < 60} continue
         insert_buffer -buffer_cell HB2xp67$::top_vt_suffix -load_pins $pin \
             -buffer_name eco_hold_$hold_cells -net_name eco_hold_${hold_cells}_net
