@@ -1,7 +1,10 @@
-// Self-checking testbench of the eland_subcore partition at its own pins, for the READ result path
+// Self-checking testbench of the eland_subcore partition at its own pins, for READ results and status_busy
 module eland_subcore_tb;
 
   localparam int READ_LATENCY = 3;
+  localparam int BUSY_LATENCY = 2;
+  localparam int SPILL_ROWS = 256;
+  localparam int SPILL_CYCLE_LIMIT = 300;
   localparam int RESET_CYCLES = 8;
   localparam int RUN_CYCLES = 3000;
   localparam int MAX_ERRORS = 20;
@@ -9,6 +12,8 @@ module eland_subcore_tb;
 
   localparam logic [2:0] ISSUE_IDLE = 3'd0;
   localparam logic [2:0] ISSUE_READ = 3'd2;
+  localparam logic [2:0] ISSUE_DRAIN = 3'd3;
+  localparam logic [2:0] ISSUE_RELOAD = 3'd4;
 
   // clock
   real period_ns = 1.0;
@@ -111,6 +116,42 @@ module eland_subcore_tb;
   logic [READ_LATENCY-1:0] reset_history = '0;
   bit checks_on = 1'b0;
 
+  // drain or reload in flight, aged in cycles from its issue
+  bit spill_running = 1'b0;
+  string spill_name;
+  int spill_age;
+  int busy_cycles;
+  bit busy_seen;
+
+  // A spill is over once status_busy falls after rising. The top allows a whole drain or reload
+  // 300 cycles, so the partition's part must end within that too.
+  task automatic check_busy();
+    if (!spill_running) begin
+      if (status_busy !== 1'b0) error($sformatf("status_busy %b with no DRAIN or RELOAD running", status_busy));
+      return;
+    end
+
+    spill_age++;
+    if (status_busy === 1'b1) begin
+      busy_cycles++;
+      busy_seen = 1'b1;
+    end
+
+    if (spill_age == BUSY_LATENCY && status_busy !== 1'b1) begin
+      error($sformatf("status_busy %b %0d cycles after a %s", status_busy, BUSY_LATENCY, spill_name));
+    end else if (busy_seen && status_busy !== 1'b1) begin
+      if (busy_cycles < SPILL_ROWS)
+        error($sformatf("status_busy high for %0d cycles after a %s, fewer than its %0d rows", busy_cycles,
+                        spill_name, SPILL_ROWS));
+      spill_running = 1'b0;
+    end
+
+    if (spill_running && spill_age >= SPILL_CYCLE_LIMIT) begin
+      error($sformatf("status_busy %b %0d cycles after a %s", status_busy, SPILL_CYCLE_LIMIT, spill_name));
+      spill_running = 1'b0;
+    end
+  endtask
+
   // one cycle, checked then driven at the falling edge
   task automatic step(input logic reset, input logic [2:0] op);
     @(negedge clk);
@@ -123,7 +164,7 @@ module eland_subcore_tb;
         else
           error($sformatf("result_valid %b with no READ %0d cycles before", result_valid, READ_LATENCY));
       end
-      if (status_busy !== 1'b0) error($sformatf("status_busy %b with no DRAIN or RELOAD issued", status_busy));
+      check_busy();
     end
 
     rst = reset;
@@ -131,6 +172,13 @@ module eland_subcore_tb;
     issue_row = (op == ISSUE_READ) ? 3'($urandom) : '0;
     issue_column = (op == ISSUE_READ) ? {4'($urandom), 1'b0} : '0;
     if (op == ISSUE_READ) reads++;
+    if (op == ISSUE_DRAIN || op == ISSUE_RELOAD) begin
+      spill_running = 1'b1;
+      spill_name = (op == ISSUE_DRAIN) ? "DRAIN" : "RELOAD";
+      spill_age = 0;
+      busy_cycles = 0;
+      busy_seen = 1'b0;
+    end
 
     read_history = {read_history[READ_LATENCY-2:0], op == ISSUE_READ};
     reset_history = {reset_history[READ_LATENCY-2:0], reset};
@@ -145,6 +193,13 @@ module eland_subcore_tb;
   task automatic reset_partition(input int cycles);
     idle(READ_LATENCY);
     repeat (cycles) step(1'b1, ISSUE_IDLE);
+  endtask
+
+  // No READ is left in flight, because the interface does not say how one meets a drain or reload.
+  task automatic spill(input logic [2:0] op);
+    idle(READ_LATENCY);
+    step(1'b0, op);
+    while (spill_running) idle(1);
   endtask
 
   // main
@@ -177,6 +232,13 @@ module eland_subcore_tb;
     // reset, then idle
     repeat (RESET_CYCLES) step(1'b1, ISSUE_IDLE);
     idle(4 * READ_LATENCY);
+
+    // a drain and a reload, each followed by READs
+    spill(ISSUE_DRAIN);
+    repeat ($urandom_range(1, 12)) step(1'b0, ISSUE_READ);
+    idle($urandom_range(1, 2 * READ_LATENCY + 1));
+    spill(ISSUE_RELOAD);
+    repeat ($urandom_range(1, 12)) step(1'b0, ISSUE_READ);
 
     // random mix of idle gaps, single READs, back-to-back bursts and short resets
     while (cycle < RUN_CYCLES) begin
