@@ -456,12 +456,24 @@ database, from parasitics that a session of its own extracts first:
   gets the driver back there; a leaf longer than 50 um with more than 50 ps
   of slew gets a BUFx24 for each half of its flops, and every other leaf of
   the same gate (16 leaves at most) one BUFx24 at its centre, so that the
-  gate's flops stay balanced one stage deeper;
+  gate's flops stay balanced one stage deeper. Halves are split again
+  until each spans 50 um at most, all on the leaf's net, since one split
+  left six flops across 134 um in run 30 and the far one read 133.4 ps of
+  slew at TT;
 - each feed's delay buffers are then set again against the flops' mean
   arrival, from the extracted arrivals plus the change that placement
   estimates give for the leaf edits. A feed tapped at a clock pin keeps one
   delay buffer, and the trunk's feeds keep theirs (its B gate's enable from
   the core reset is the worst setup path);
+- a leaf whose port registers are expected more than 40 ps after the mean
+  of all port registers takes its input from higher in its own branch, at
+  the first tree buffer that comes at least the lateness less 30 ps
+  earlier. The port registers are the flops that a path from an input or
+  to an output starts or ends at (2,218 on ``clk``). In runs 27 and 30 the
+  fill entry ``g_entry[0]``'s leaves 10 to 12 came up to 64.6 ps after the
+  mean at SS, because their parent's wire across 75 um extracted 35 ps
+  slower than the same wire in the other three entries, at the route
+  stage and after the ECO alike;
 - a flop that launches into a clock gate's enable with negative slack
   takes its clock from higher in its own branch, at the first tree buffer
   that comes the missing slack plus 30 ps earlier. A gate takes its clock
@@ -474,10 +486,17 @@ database, from parasitics that a session of its own extracts first:
   hold, and hold repair takes the rest, including its scan hop, since the
   scan input keeps its hold check with ``scan_en`` held at 0 and shift
   uses the same clock uncertainty;
-- setup is repaired by sizing and Vt swaps, hold with delay cells, then hold
-  once more with the functional waiver between ``clk`` and ``reg_clk``
-  lifted, which in shift is a real check; endpoints that repair leaves get a
-  delay cell of their own while their setup slack allows;
+- setup is repaired by sizing and Vt swaps, with 20 ps more uncertainty at
+  the partitions' clock pins during that repair alone, because the hops
+  into the partitions lost the most to the new wires (run 30 kept -2.8 ps
+  on the trunk's hop into ``u_subcore3`` after the Vt swaps). Hold is
+  repaired with delay cells, then once more with the functional waiver
+  between ``clk`` and ``reg_clk`` lifted, which in shift is a real check;
+  endpoints that repair leaves get a delay cell of their own while their
+  setup slack allows, and so do paths from input ports under 8 ps of hold,
+  since their budget counts from the mean arrival at the registers and
+  flat timing, whose mean includes the partitions' flops, read
+  ``cmd_data[74]`` 2.9 ps worse than this level's sign-off;
 - the new and changed cells are legalized with every other cell locked, the
   wires of every signal net are destroyed, and the detailed router routes
   the whole die from the guides, with the global route updated for the
