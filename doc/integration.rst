@@ -143,20 +143,20 @@ as densely.
      - Run
    * - Power, whole block
      -
-     - 288.3 mW, of which 51.1 mW in each partition
-     - runs 24 and 23
+     - 288.6 mW, of which 51.1 mW in each partition
+     - runs 31 and 29
    * - Partition drop, VDD and VSS
      - 0.4%
      - 0.34%, 0.22%
-     - run 23
+     - run 29
    * - Top drop from the bumps, VDD and VSS
      - 2.0%
-     - 1.21%, 1.34% (9.36 mV on VSS at a result gate's feed)
-     - run 24
+     - 1.21%, 1.33% (8.49 mV and 9.29 mV)
+     - run 31
    * - Both levels by location at 1.25 times the power
      - 3%
      - VDD 2.47%, VSS 2.24% (17.3 mV on an accumulator SRAM)
-     - runs 24 and 23
+     - runs 31 and 29
 
 The drop is quoted against the 0.7 V that the sign-off's IR check uses. These
 are estimates, because the SRAMs' power rests on typical-only views.
@@ -191,7 +191,7 @@ Each clock pin drives the block's own trees (Eland-TC specification, Clocks
 and modes). After routing in run 13 the top's ``clk`` flops saw the clock
 513 ps after the pin on average at SS, and the ``reg_clk`` flops 541 ps. In
 run 24 the ``clk`` flops' mean was 614.3 ps once extracted (Runs, Top with
-feed chains). The hand-off timing models carry that latency in their arcs,
+feed chains), and in run 31 607.2 ps. The hand-off timing models carry that latency in their arcs,
 so the chip times the block from its clock pins and adds no latency of its
 own for it.
 
@@ -461,10 +461,10 @@ Known limits
 ------------
 
 The partition as built in run 29 is signed off (``SIGNOFF PASS``, the same
-figures as runs 21, 23 and 27). The top as built in run 30 on its views is
-not. Its sign-off run ends ``SIGNOFF OPEN`` with 26 checks passed, open on
-slack, clocks and the DRC ``tool:`` row. ``signoff/pending`` lists each
-miss, and each row below names the run that made its figure.
+figures as runs 21, 23 and 27). The top as built in run 31 on its views is
+not. Its sign-off meets every timing and clock check, and stays open on the
+DRC ``tool:`` row alone. ``signoff/pending`` lists each miss, and each row
+below names the run that made its figure.
 
 .. list-table::
    :header-rows: 1
@@ -474,34 +474,25 @@ miss, and each row below names the run that made its figure.
      - Figure
      - Run
      - Cause and state
-   * - Top setup
-     - -2.8 ps at SS on one endpoint, ``u_trunk.u_a.q[133]`` into
-       ``u_subcore3/issue_a_index[5]``
-     - 30
-     - The hop's repeaters (BUFx2, BUFx3) are already at SLVT, so only
-       sizing, and with it a new route, can speed it up. Hold is met in
-       both modes (+1.5 ps at FF)
-   * - Clocks
-     - Port registers up to 64.6 ps from the mean at SS against 50 ps (44
-       of 2,217, fill entries). Clock-pin slew up to 133.4 ps at TT against
-       60 ps on 7 pins, worst ``u_register_port.core_rdata[11]``
-     - 27 and 30
-     - Open. The ECO balances the feeds on the first route's extracted
-       wires, and its own route moves some leaves again
    * - Flat timing
-     - Setup -2.5 ps at SS on the same hop, hold -1.4 ps at FF in both
-       modes on ``cmd_data[74]`` into the command queue, which the top's
-       own sign-off meets
-     - 30 and 29
-     - As the rows above
+     - Setup -1.2 ps at SS from the trunk's B copy into ``u_subcore3``'s
+       issue registers. Hold -1.4 ps at FF in both modes on five paths from
+       ``fill_data``, ``fill_addr`` and ``cmd_data`` into the fill and
+       command entries. The top's own sign-off meets both (setup +2.1 ps,
+       hold +4.8 ps)
+     - 31 and 29
+     - Open. Flat timing counts the input budgets from a flop at the mean
+       over the partitions' flops too, which comes earlier. The worst hold
+       path's cells are already at the slowest Vt
    * - Top DRC (``tool:`` row)
-     - 2,161 M4.W.3 markers, each on an M4 via pad on an SRAM supply pin
+     - 2,343 M4.W.3 markers, each on an M4 via pad on an SRAM supply pin
        inside a partition. The top's DRC draws neither the layout nor the
        LEF pins of an SRAM inside a hardened partition, so the pads stand
        alone there. The partition's own DRC, which draws those pins, passes.
-     - 30
+     - 31
      - None, because this is a limit of the sign-off command. Runs 13 to 15,
-       20, 24, 27 and 30 show it, and signoff 1.6d gives the same markers
+       20, 24, 27, 30 and 31 show it, and signoff 1.6d gives the same kind
+       of markers
    * - SRAM views
      - Typical only, with no layout
      - all

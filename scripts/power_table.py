@@ -10,7 +10,7 @@ import tomllib
 SRAMS = re.compile(r"^(fakeram|fakeregfile)")
 PARTITION = "eland_subcore"
 # clock tree buffers, feeds and delay buffers of both levels' flows
-CLOCK_NAMES = re.compile(r"^(clkbuf_|delaybuf_|clock_|bank_clock_|bank_pair_root_|reg_clock_|sram_clock_buffer_)")
+CLOCK_NAMES = re.compile(r"^(clkbuf_|delaybuf_|clock_|bank_clock_|bank_pair_root_|reg_clock_|sram_clock_buffer_|eco_clock_leaf_)")
 CLOCK_GATES = re.compile(r"^ICG")
 
 
