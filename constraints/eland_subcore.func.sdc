@@ -34,7 +34,18 @@ set outside [at_mean_arrival clk]
 
 # issue port and reset, from registers in the top
 set_input_delay {*}$outside -max 600 [get_ports {rst issue_*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst issue_*}]
+
+# Hold budgets from the top's placed tree (run 32). The issue operands and
+# their controls reach copies 1 to 3 at least 74 ps after this level's mean
+# clock edge, and the top pads its short paths into u_subcore0, so 60 ps is
+# assumed here. issue_op and issue_a_load come from registers beside each
+# copy and keep 0 ps.
+set issue_far [get_ports {issue_row[*] issue_column[*] issue_clear issue_a_format[*] issue_b_format[*]
+    issue_sparse issue_a_select issue_b_data[*] issue_b_scale[*] issue_a_buffer issue_a_data[*]
+    issue_a_index[*] issue_a_scale[*]}]
+set_input_delay {*}$outside -min 60 $issue_far
+set_input_delay {*}$outside -min 0 [get_ports {issue_op[*] issue_a_load}]
+set_input_delay {*}$outside -min 40 [get_ports rst]
 
 # result and status ports, into registers in the top
 set_output_delay {*}$outside -max 600 [get_ports {result_* status_*}]

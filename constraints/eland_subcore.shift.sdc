@@ -32,6 +32,13 @@ set outside [at_mean_arrival clk]
 
 # every timed port at half the shift period
 set_input_delay {*}$outside -max 5000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+
+# hold budgets as in the functional mode, since the tree is the same
+set issue_far [get_ports {issue_row[*] issue_column[*] issue_clear issue_a_format[*] issue_b_format[*]
+    issue_sparse issue_a_select issue_b_data[*] issue_b_scale[*] issue_a_buffer issue_a_data[*]
+    issue_a_index[*] issue_a_scale[*]}]
+set_input_delay {*}$outside -min 60 $issue_far
+set_input_delay {*}$outside -min 0 [get_ports {issue_op[*] issue_a_load scan_in[*]}]
+set_input_delay {*}$outside -min 40 [get_ports rst]
 set_output_delay {*}$outside -max 5000 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs

@@ -469,3 +469,79 @@ sign-off adds these figures to the power of the SRAMs' own views. The
 measured drops are in the integration document (Eland-TC integration,
 Power), and all of them are estimates, because the SRAMs' power rests on
 typical-only views.
+
+Timing budgets between levels
+-----------------------------
+
+The partition is timed alone, so its constraints must say when the top
+delivers and takes its data. Every budget counts from the clock edge at the
+partition's register nearest its mean clock arrival (the reference register
+of ``at_mean_arrival``). For setup the issue and reset inputs get 600 ps and
+the result and status outputs 600 ps, which the top checks on the trunk and
+the result chain.
+
+For hold, the partition's minimum input delay is how much later than the
+reference edge the top's data reaches the pin at least. We measure it on
+the top, in one session for each corner, as the early arrival at each
+partition pin less the early clock arrival at that copy's reference register
+(the copy's clock pin plus the partition's own early insertion delay to the
+register, 254.8 ps at SS and 159.5 ps at FF). ``scripts/partition_budgets.py``
+gives the least figure per port group and copy. On the top of run 32, built
+through its clock tree on the partition of release 1.0, it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Least over ``u_subcore0``
+     - Least over ``u_subcore1`` to ``u_subcore3``
+     - Budget
+   * - ``issue_b_data``, ``issue_b_scale``
+     - -16.4 ps (SS)
+     - +74.0 ps (FF)
+     - 60 ps
+   * - ``issue_a_data``, ``issue_a_index``, ``issue_a_scale``
+     - +12.3 ps (SS)
+     - +99.0 ps (FF)
+     - 60 ps
+   * - other operand controls
+     - +16.1 ps (FF)
+     - +98.9 ps (FF)
+     - 60 ps
+   * - ``issue_op``, ``issue_a_load``
+     - +13.1 ps (FF)
+     - +5.6 ps (SS)
+     - 0 ps
+   * - ``rst``
+     - +52.8 ps (FF)
+     - +127.2 ps (FF)
+     - 40 ps
+
+The trunk's flops are clocked 60 ps ahead of the mean to give the hop into
+``u_subcore3`` its setup time, so the trunk reaches ``u_subcore0``, which sits
+next to it, before the partition's reference edge. The partition's input
+registers are clocked 53 ps (FF) to 63 ps (SS) after that edge, and with a
+budget of 0 ps its hold repair put two HB4xp67 on nearly every issue bit,
+1,005 delay cells on input paths in each copy, about 110 ps at SS each, also
+on the paths that cross the whole trunk. We therefore take the budget from the three far
+copies, with at least 14 ps of margin at FF for the change from placement
+estimates to routed wires, and cap it at 60 ps, which is about what the
+input registers need. The top repairs what this leaves in ``u_subcore0``:
+the partition's timing view carries the hold that its input registers need
+beyond the pin, so the top's hold repair pads the short paths into that copy
+alone. ``issue_op`` and ``issue_a_load`` come from registers beside each copy
+and keep 0 ps, as does every scan port. The shift mode uses the same
+budgets, since its clock tree is the same.
+
+For the outputs the same session gives the top's hold slack from each
+partition output pin if the output changed right at the reference edge.
+``result_data`` reads -38.7 ps at FF in ``u_subcore0`` to ``u_subcore2`` and
+``status_busy`` at least +76.6 ps. The partition's minimum output delay
+stays 0 ps, which promises only the 10 ps hold uncertainty after the edge,
+while its outputs change at least 33.9 ps after it at FF. The top's hold
+repair sees the partition's real clock-to-output through its timing view
+and pads the result paths where they need it.
+
+Neither level's sign-off sees both sides of a budget. Flat timing
+(``make flat-timing``) times the two levels together at both corners and in
+both modes and checks every pair.

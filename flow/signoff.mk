@@ -101,3 +101,13 @@ signoff-summary:
 
 flat-timing:
 	bash scripts/flat_timing.sh --out $(BUILD)/flat_timing
+
+# hold budgets at the partitions' pins on the routed top, and the delay
+# cells of each level
+.PHONY: partition-budgets delay-cells
+partition-budgets:
+	python3 scripts/partition_budgets.py $(TOP_BUILD)/final.odb --spef $(TOP_BUILD)/parasitics/eland_tc.spef \
+	    --out $(BUILD)/partition_budgets
+delay-cells:
+	openroad -python -exit -no_splash scripts/delay_cells.py $(SUBCORE)/final.odb
+	openroad -python -exit -no_splash scripts/delay_cells.py $(TOP_BUILD)/final.odb

@@ -17,6 +17,49 @@ optional = true
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# Hold budgets of the issue inputs and the reset, as the top's tree gives
+# them (Eland-TC specification, Timing budgets between levels). issue_op and
+# issue_a_load keep 0 ps and so come before issue_*.
+[[timing.port]]
+name = "issue_op*"
+input_ns = [0.0, 0.600]
+modes = ["func"]
+
+[[timing.port]]
+name = "issue_a_load"
+input_ns = [0.0, 0.600]
+modes = ["func"]
+
+[[timing.port]]
+name = "issue_*"
+input_ns = [0.060, 0.600]
+modes = ["func"]
+
+[[timing.port]]
+name = "rst"
+input_ns = [0.040, 0.600]
+modes = ["func"]
+
+[[timing.port]]
+name = "issue_op*"
+input_ns = [0.0, 5.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = "issue_a_load"
+input_ns = [0.0, 5.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = "issue_*"
+input_ns = [0.060, 5.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = "rst"
+input_ns = [0.040, 5.0]
+modes = ["shift"]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -839,23 +839,26 @@ repair_timing -hold -hold_margin 8 -setup_margin 10 -max_utilization 85
 # Repair leaves a few hold endpoints (RSZ-0064): cmd_data into the command
 # queue stayed at -25.4 ps at SS in a trial, with 79.8 ps of setup slack at
 # the flop. Such a pin gets a delay cell of its own while its setup slack
-# allows, up to three in a row. A path from an input port is held to 8 ps:
+# allows, up to three in a row. A path from an input port is held to 16 ps:
 # its budget counts from the mean clock arrival at the registers, and flat
-# timing, whose mean takes in the partitions' flops, read it 2.9 ps worse
-# than this level's own sign-off (run 30: -1.4 ps at FF on cmd_data[74]).
-# Slacks are in ps.
-set port_hold_margin 8
+# timing, whose mean takes in the partitions' flops, reads it below this
+# level's own figure. Run 31 repaired these paths to 8 ps here, and flat
+# timing read -1.4 ps at FF on fill_data[172], whose delay cell was already
+# at the slowest Vt. Slacks are in ps.
+set port_hold_margin 16
 set hold_cells 0
 foreach round {1 2 3} {
     set ends [dict create]
     foreach corner {slow fast} {
-        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $port_hold_margin \
-            -group_path_count 1000 -endpoint_path_count 1] {
-            set start [get_property $path startpoint]
-            if {[get_property $path slack] < 0 || [$start is_top_level_port]} {
-                set end [get_property $path endpoint]
-                dict set ends [get_full_name $end] $end
-            }
+        set paths [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+            -group_path_count 1000 -endpoint_path_count 1]
+        # port paths apart, so that the many endpoints that repair left just
+        # above its own margin cannot crowd them out of the list
+        lappend paths {*}[find_timing_paths -path_delay min -corner $corner -from [all_inputs -no_clocks] \
+            -slack_max $port_hold_margin -group_path_count 5000 -endpoint_path_count 1]
+        foreach path $paths {
+            set end [get_property $path endpoint]
+            dict set ends [get_full_name $end] $end
         }
     }
     set added 0
