@@ -4,18 +4,18 @@ eland_subcore,bench_dot_length,4
 eland_subcore,bench_drain_cycles,277
 eland_subcore,bench_gemm_fp8_cycles,17373
 eland_subcore,bench_reload_cycles,267
-eland_subcore,cell_area_um2,5830.43
+eland_subcore,cell_area_um2,5775.59
 eland_subcore,core_area_um2,15430.1
 eland_subcore,die_area_um2,15974.1
 eland_subcore,excepted_endpoints,0
 eland_subcore,exceptions,2
-eland_subcore,hold_slack_ns,0.00661
+eland_subcore,hold_slack_ns,0.00676
 eland_subcore,period_ns,1
-eland_subcore,power_mw,51.1029
-eland_subcore,setup_slack_ns,0.01221
+eland_subcore,power_mw,51.0953
+eland_subcore,setup_slack_ns,0.020592
 eland_subcore,synth_cells,42872
 eland_subcore,timed_endpoints,20511
-eland_subcore,wire_length_um,211322
+eland_subcore,wire_length_um,209463
 eland_tc,bench_cycles,1765
 eland_tc,bench_dot_length,4
 eland_tc,bench_drain_cycles,277
