@@ -309,8 +309,8 @@ are 600 ps on the issue and reset inputs and on the result and status
 outputs, and half the period on the scan ports, with a BUFx4_ASAP7_75t_L
 driver and 4 fF loads. Their minimum input delays are 60 ps on the issue
 operands and their controls, 40 ps on the reset and 0 ps on ``issue_op``,
-``issue_a_load`` and the scan ports, in both modes, and the top pads its
-short paths into ``u_subcore0`` to meet them (Eland-TC specification,
+``issue_a_load`` and the scan ports, in both modes, and the top must pad
+its short paths into ``u_subcore0`` to meet them (Eland-TC specification,
 Timing budgets between levels). The partition's timing views take their
 arcs at 100 ps of input slew, and every signal input carries that as its
 ``max_transition``.

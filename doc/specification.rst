@@ -526,10 +526,11 @@ budget of 0 ps its hold repair put two HB4xp67 on nearly every issue bit,
 on the paths that cross the whole trunk. We therefore take the budget from the three far
 copies, with at least 14 ps of margin at FF for the change from placement
 estimates to routed wires, and cap it at 60 ps, which is about what the
-input registers need. The top repairs what this leaves in ``u_subcore0``:
-the partition's timing view carries the hold that its input registers need
-beyond the pin, so the top's hold repair pads the short paths into that copy
-alone. ``issue_op`` and ``issue_a_load`` come from registers beside each copy
+input registers need. The top must pad what this leaves in ``u_subcore0``.
+It does not yet: the partition's timing view asks the top for less hold at
+these pins than the partition's own timing shows its input registers need
+(Runs, Top on the partition's hold budgets), so the top's repair, which
+sees only the view, leaves the short paths as they are. ``issue_op`` and ``issue_a_load`` come from registers beside each copy
 and keep 0 ps, as does every scan port. The shift mode uses the same
 budgets, since its clock tree is the same.
 
