@@ -39,7 +39,9 @@ Top-level ports
    * - ``rst_n``
      - in
      - 1
-     - Core reset, active low, asynchronous assertion. Synchronized inside.
+     - Core reset, active low. Synchronized inside, so it takes hold on the
+       second ``clk`` edge after the pin falls and ends on the second after it
+       rises.
    * - ``fill_valid``
      - in
      - 1
@@ -120,7 +122,9 @@ Top-level ports
    * - ``reg_rst_n``
      - in
      - 1
-     - Register-domain reset, active low, asynchronous assertion
+     - Register-domain reset, active low. Synchronized inside, so it takes
+       hold on the second ``reg_clk`` edge after the pin falls and ends on the
+       second after it rises.
    * - ``reg_req``
      - in
      - 1
@@ -273,11 +277,12 @@ are being discarded after a preemption (see Preemption).
      - Must be zero
 
 SYNC and STORE ignore bits ``[101:48]``. Bits ``[127:102]`` must be zero
-for every opcode. A command is malformed if its opcode or a format is
-reserved, if one GEMM operand is E2M1 and the other is not, if both waits are
-enabled on the same semaphore, or if a reserved bit is set. A malformed command
-is dropped when it reaches the head of the queue, without waiting or
-signalling, and sets ``ERROR.BAD_COMMAND``.
+for every opcode. A command is malformed if its opcode is reserved, if a
+GEMM's format is reserved, if one GEMM operand is E2M1 and the other is not,
+if both waits are enabled on the same semaphore, or if a reserved bit is set.
+A malformed command is dropped when it reaches the head of the queue, without
+waiting or signalling, and sets ``ERROR.BAD_COMMAND``. A command that is
+flushed or discarded is not checked and never sets it.
 
 Commands are issued strictly in queue order. A command at the head is issued
 once each enabled wait is met (semaphore at least its count), and both counts
@@ -339,11 +344,11 @@ B region
    ``B base + WB*(kc*C + cp)``, where ``WB`` is 1 dense and 2 sparse.
 
    Dense: ``[63:0]`` column ``2cp``, ``[127:64]`` column ``2cp+1``, each the
-   chunk's ``L`` FP8 or ``2L`` FP4 elements in K order. With ``L`` = 4 the
-   elements fill the low 32 bits of each half and the rest is zero, and the
-   same holds for A and for sparse words. Sparse: word 0 is
+   chunk's ``L`` FP8 or ``2L`` FP4 elements in K order. Sparse: word 0 is
    column ``2cp`` and word 1 column ``2cp+1``, each ``2L`` FP8 or ``4L`` FP4
-   elements.
+   elements. With ``L`` = 4 the elements fill the low 32 bits of each half of
+   a dense word and of A word 0, and the rest is zero. A sparse B word holds
+   its column in ``[16L-1:0]``.
 
 Scale region
    For each block ``kb`` and group ``g`` of eight column pairs, one word at
@@ -387,7 +392,8 @@ data on ``reg_rdata``. The requester then drops ``reg_req``, and the block
 drops ``reg_ack``. Address, data and direction must stay stable from the rise
 of ``reg_req`` to the fall of ``reg_ack``. Each access crosses to the core
 domain through two-flop synchronizers, so it takes about three ``reg_clk``
-cycles plus three ``clk`` cycles each way.
+cycles plus three ``clk`` cycles each way. ``reg_clk`` may stop while no
+access is in flight, and must run while ``reg_rst_n`` is low.
 
 All registers live in the core domain. While the core domain is in reset,
 a request is not acknowledged. It is served once the core leaves reset. A
@@ -411,28 +417,33 @@ not rely on a write during a core reset.
      - ``CONTROL``
      - WO
      - Writing 1 requests: ``[0]`` PREEMPT, ``[1]`` RESUME, ``[2]`` NEW_CONTEXT.
-       Reads as 0.
+       Reads as 0. A RESUME written together with a PREEMPT is refused, and a
+       NEW_CONTEXT written with a PREEMPT that is taken does nothing.
    * - 0x02
      - ``STATUS``
      - RO
      - ``[0]`` queue empty, ``[1]`` busy (an accumulator command or a drain or
        reload runs), ``[2]`` SAVED (a context is saved), ``[3]`` draining,
-       ``[4]`` reloading, ``[5]`` discarding commands, ``[11:8]`` queue count
+       ``[4]`` reloading, ``[5]`` discarding commands, ``[11:8]`` commands
+       waiting in the queue, not counting the one that runs
    * - 0x03
      - ``ERROR``
      - RW1C
      - ``[0]`` PREEMPT_REFUSED, ``[1]`` RESUME_REFUSED, ``[2]`` BAD_COMMAND,
        ``[3]`` NAN_SCALE (a GEMM issued a chunk with a NaN row or column
-       scale), ``[4]`` SEMAPHORE_OVERFLOW. Writing 1 clears a bit.
+       scale), ``[4]`` SEMAPHORE_OVERFLOW. Writing 1 clears a bit, unless its
+       cause sets it again in the same cycle.
    * - 0x04
      - ``FLUSHED``
      - RO
-     - ``[7:0]`` commands flushed or discarded since the last PREEMPT
+     - ``[7:0]`` commands flushed or discarded since the last PREEMPT that was
+       taken, saturating at 255
    * - 0x05
      - ``SAVED_COMMAND``
      - RO
      - ``[7:0]`` tag and ``[11:8]`` opcode of the interrupted command, ``[12]``
-       one was interrupted (0 when the preemption found none running)
+       one was interrupted (0 when the preemption found none running).
+       ``[11:0]`` hold a value only while ``[12]`` is set.
    * - 0x06
      - ``STALLS``
      - RW
@@ -474,11 +485,13 @@ Preemption
 
 A preemption is requested by writing ``CONTROL.PREEMPT``. When the core domain
 sees it, the engine stops at the next issue slot and records the running GEMM
-or STORE with its loop position in the saved-context register. It lets the
-accumulator loop empty, and each sub-core then drains its 1,024 partial sums
-into its own spill memory. The queue entries behind the interrupted command
-are flushed and counted in ``FLUSHED``, and ``STATUS.SAVED`` is set. Result
-beats already read from the accumulators still leave on ``res_*``.
+or STORE with its loop position in the saved-context register. In the cycle
+that the core domain sees the PREEMPT, the queue entries behind the
+interrupted command are flushed and counted in ``FLUSHED``, and discarding
+starts. The engine lets the accumulator loop empty, and each sub-core then
+drains its 1,024 partial sums into its own spill memory. ``STATUS.SAVED`` is
+set when the drain ends. Result beats already read from the accumulators
+still leave on ``res_*``.
 
 From the flush until the scheduler writes ``CONTROL.NEW_CONTEXT``, every
 command on ``cmd_*`` is taken and discarded, and counted in ``FLUSHED``
@@ -502,10 +515,14 @@ Refusals and special cases:
   reload stops the reload at once, leaves the saved context in place, flushes
   the queue and starts discarding. The spill memories are not written, so a
   later RESUME reloads the same context.
-- A RESUME with no context saved, with commands queued, or while an
-  accumulator command runs, is refused (``ERROR.RESUME_REFUSED``).
+- A RESUME with no context saved, with commands queued, while an accumulator
+  command runs, or while a drain or reload runs, is refused
+  (``ERROR.RESUME_REFUSED``).
 - A PREEMPT with no accumulator command running still drains and saves the
   accumulators, with ``SAVED_COMMAND[12]`` clear. A RESUME then only reloads.
+- A fill transfer that waits at the port keeps it through a preemption. If it
+  waits for a signal of the interrupted command, the scheduler frees the port
+  by writing that semaphore.
 - A core reset clears ``SAVED``. The spill contents are then lost to the
   interface.
 
@@ -516,12 +533,17 @@ Resets
 ------
 
 ``rst_n`` resets the core domain: the queue, semaphores, engine, fill unit,
-result FIFO, saved-context flag, error bits and counters. A fill transfer that
-was under way starts again, so a first beat still held on the port waits for
-its semaphore again. Staging banks and
-accumulators keep their contents. While it is in reset, ``fill_ready``,
-``cmd_ready`` and ``res_valid`` are low, and register requests wait. The
-register domain keeps running.
+result FIFO, saved-context flag, error bits and counters. A core reset clears
+``PREEMPT_CYCLES`` and ``SAVED_COMMAND[12]``. Staging banks and accumulators
+keep their contents. While it is in reset, ``fill_ready``, ``cmd_ready`` and
+``res_valid`` are low, and register requests wait. The register domain keeps
+running.
+
+A core reset ends the fill transfer under way, and the next beat is taken as a
+first beat. The source must send a cut transfer again from its first beat.
+While the ports take no transfer, it may drop ``fill_valid`` or change its
+beat. The words that a cut transfer writes are undefined until it is sent
+again. A first beat still held on the port waits for its semaphore again.
 
 ``reg_rst_n`` resets the register domain alone. A request in flight is
 abandoned and ``reg_ack`` is low. A write whose request had already reached the
@@ -529,7 +551,11 @@ core domain may or may not have taken effect, so software must read back
 after such a reset. The core domain keeps running, and a request that starts
 in the first cycle after the reset ends is served normally.
 
-The first cycle after either reset ends, every port accepts traffic as usual.
+The ports take no transfer from the fourth ``clk`` edge after ``rst_n`` falls
+to the third edge after it rises. A command taken before then is lost with the
+rest. ``reg_ack`` can still rise on the second ``reg_clk`` edge after
+``reg_rst_n`` falls, and is low from the third. Each reset must stay low for
+at least three cycles of its domain's clock, and that clock must run.
 
 Requests that meet on one resource
 ----------------------------------
