@@ -110,12 +110,14 @@ clean-subcore:
 
 -include flow/eland_subcore/backend.mk
 
-# the project's own checks: model unit tests, DOT_LENGTH elaboration, four-state reset
+# the project's own checks: model unit tests, DOT_LENGTH elaboration, four-state
+# reset, the top testbench at DOT_LENGTH 8
 .PHONY: test
 test:
 	python3 -m unittest discover -s tests/model
 	bash tests/elaboration/check_dot_length.sh
 	bash tests/xstate/run.sh
+	bash tests/dot_length/run.sh
 
 # scan shift through every chain of the routed partition
 .PHONY: scan-shift-subcore

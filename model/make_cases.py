@@ -755,9 +755,58 @@ def case_malformed(dot_length):
     return case
 
 
+def case_one_hot(dot_length):
+    case = Case("one_hot", 21, dot_length)
+    # A one-chunk 64 x 64 GEMM of zeros defines every accumulator as +0, so
+    # that a lost product shows as +0 in the one-hot tile alone.
+    zeros = case.operands(8, 32, 1, FORMAT_E4M3, FORMAT_E4M3)
+    zeros.a = [[0] * len(row) for row in zeros.a]
+    zeros.b = [[0] * len(column) for column in zeros.b]
+    zeros_bases, base = case.stage(zeros, 0)
+
+    # An 8 x 2L tile of one chunk in each mode. Every A value is 1.0, and each
+    # B column holds a single 1.0, which meets A value cp in column pair cp
+    # (FP8) or A value j in column j (FP4). Each result is then 1.0 and rests
+    # on one lane of the chunk.
+    one = {FORMAT_E4M3: 0x38, FORMAT_E2M1: 0x2}
+    columns = 2 * dot_length
+    tiles = []
+    for element_format, sparse in ((FORMAT_E4M3, False), (FORMAT_E2M1, False),
+                                   (FORMAT_E4M3, True), (FORMAT_E2M1, True)):
+        positions = chunk_positions(dot_length, element_format, element_format, sparse)
+        kept = positions // 2 if sparse else positions
+        # kept value v sits in group v div 2, at index 0 or 1 in even groups
+        # and 2 or 3 in odd ones
+        index = [v % 2 + 2 * (v // 2 % 2) for v in range(kept)]
+        place = [4 * (v // 2) + index[v] for v in range(kept)] if sparse else list(range(kept))
+        b = []
+        for column in range(columns):
+            elements = [0] * positions
+            elements[place[column * kept // columns]] = one[element_format]
+            b.append(elements)
+        operands = GemmOperands(8, columns, 1, element_format, element_format, sparse,
+                                a=[[one[element_format]] * kept for _ in range(8)],
+                                a_index=[list(index) for _ in range(8)] if sparse else None,
+                                a_scale=[[127] for _ in range(8)],
+                                b=b, b_scale=[[127] for _ in range(columns)],
+                                dot_length=dot_length)
+        bases, base = case.stage(operands, base)
+        tiles.append((operands, bases))
+    case.fill(signal=0)
+
+    case.gemm(zeros, zeros_bases, accumulate=False, wait0=(0, 1))
+    for number, (operands, bases) in enumerate(tiles):
+        case.gemm(operands, bases, accumulate=False)
+        case.store(0x90 + number)
+    return case
+
+
 CASES = [case_workload, case_gemm_fp8, case_sparse_fp8, case_sparse_fp4, case_small_tiles,
          case_preempt, case_special, case_small_gemm, case_malformed, case_numerics,
          case_scale_resume]
+
+# directed cases, written only when named, for runs outside tests/cases
+DIRECTED = [case_one_hot]
 
 
 # running the model
@@ -908,11 +957,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dot-length", type=int, default=BUILD_DOT_LENGTH, choices=(4, 8))
     parser.add_argument("--output", default=os.path.join(ROOT, "tests", "cases"))
-    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    parser.add_argument("cases", nargs="*", help="case names (default: all of tests/cases)")
     arguments = parser.parse_args()
 
-    known = {function.__name__[len("case_"):]: function for function in CASES}
-    names = arguments.cases or list(known)
+    known = {function.__name__[len("case_"):]: function for function in CASES + DIRECTED}
+    names = arguments.cases or [function.__name__[len("case_"):] for function in CASES]
     unknown = [name for name in names if name not in known]
     if unknown:
         parser.error(f"unknown cases: {', '.join(unknown)}")
