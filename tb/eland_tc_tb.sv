@@ -1212,6 +1212,9 @@ module eland_tc_tb;
     logic [287:0] waiting_beat;
     phase_t saved_phase;
     logic [7:0] short_tag;
+    logic [31:0] data;
+    int old_reads;
+    int cleared_reads;
 
     load_case("gemm_fp8", "", long_phase);
     load_case("small_gemm", "", small_phase);
@@ -1500,6 +1503,36 @@ module eland_tc_tb;
     if (mixed_new_values == 0) error("the reload went on to the end through a core reset");
     check_mixed_subcores("core reset in mid-reload");
     wait_idle("STORE after a reset in mid-reload");
+
+    // A semaphore read with a short core reset swept across its service. The
+    // reset clears the semaphore, so the read must return the written value
+    // or 0 as a whole, and each must come at one point of the sweep at least.
+    old_reads = 0;
+    cleared_reads = 0;
+    for (int start = 16; start <= 45; start++)
+      for (int length = 13; length <= 17; length++) begin
+        write_register(REG_SEMAPHORE + 9, 32'hA5);
+        fork
+          read_register(REG_SEMAPHORE + 9, data);
+          begin
+            while (reg_req !== 1'b1) @(negedge clk);
+            repeat (start) @(negedge clk);
+            rst_n = 1'b0;
+            repeat (length) @(negedge clk);
+            rst_n = 1'b1;
+          end
+        join
+        if (data === 32'hA5)
+          old_reads++;
+        else if (data === 32'h0)
+          cleared_reads++;
+        else
+          error($sformatf("a read with a %0d-cycle core reset %0d cycles into it gives %08h, expected 000000a5 or 0",
+                          length, start, data));
+        repeat (20) @(negedge clk);
+      end
+    note($sformatf("reads across a core reset: %0d gave the written value and %0d gave 0", old_reads, cleared_reads));
+    if (old_reads == 0 || cleared_reads == 0) error("the core resets did not sweep across the read's service");
   endtask
 
   // register reset in mid-request

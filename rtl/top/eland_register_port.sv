@@ -156,4 +156,25 @@ module eland_register_port (
     end
   end
 
+  // read data crossing
+`ifndef SYNTHESIS
+  // reg_rdata is loaded on the reg_clk edge that raises reg_ack, and the
+  // waived crossing relies on core_rdata being held then. We check one edge
+  // later that core_rdata was the same at that edge as at the edge before.
+  logic        reg_ack_before;
+  logic [31:0] core_rdata_taken;
+  logic [31:0] core_rdata_before;
+
+  always @(posedge reg_clk) begin : read_data_held
+    if (!reg_reset && reg_ack && !reg_ack_before) begin
+      assert (core_rdata_taken == core_rdata_before)
+        else $error("register port: reg_rdata taken from core_rdata %08h, which was %08h a reg_clk cycle before",
+                    core_rdata_taken, core_rdata_before);
+    end
+    reg_ack_before <= reg_ack;
+    core_rdata_taken <= core_rdata;
+    core_rdata_before <= core_rdata_taken;
+  end
+`endif
+
 endmodule
