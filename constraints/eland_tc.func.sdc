@@ -75,23 +75,35 @@ set_output_delay {*}$register -max 5000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # clock-domain crossings
-# The core and register clocks are asynchronous, and every crossing is either a
-# two-flop synchronizer or data held stable by the four-phase handshake. The
-# data must settle within the two core cycles that a request needs to pass the
-# synchronizer, after the 5 ns port budget, so each direction is bounded at
-# 7 ns without clock latency. Hold has no meaning between unrelated clocks.
-set_max_delay 7000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# The clocks are asynchronous. Request and acknowledge each cross in a
+# two-flop synchronizer, and the request fields and read data beside them are
+# held by the handshake. Hold has no meaning between unrelated clocks.
+#
+# The register side loads the request fields on the reg_clk edge that raises
+# the request, and the core takes them on the second clk edge after its first
+# synchronizer flop catches the request, as early as 2 ns after that reg_clk
+# edge. The fields are bounded at one clk period, setup included, and the
+# other period covers the skew between the two clock trees, which the bound
+# leaves out. The request is held to the same period on its own account, so
+# that its synchronizer catches it in the cycle after it leaves and a request
+# crosses in the cycles that the interface gives. No other functional path
+# crosses this way.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# The core holds its read data from the acknowledge until the request falls,
+# and the register side takes them two reg_clk edges after its synchronizer
+# catches the acknowledge. The acknowledge and the data therefore have at
+# least two reg_clk periods, and 7 ns leaves margin.
 set_max_delay 7000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-# Hold between the asynchronous clocks is not a real check (see the bounds above).
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # asynchronous resets
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register 0 [get_ports reg_rst_n]
-# Each reset pin feeds only its two-flop synchronizer, which asserts at once and
-# releases on its own clock, so the pin is bounded to one period of that clock
-# instead of being timed against an edge.
+# Each reset pin feeds only its two-flop synchronizer, whose output asserts on
+# the second edge of its clock after the pin falls and releases on the second
+# after it rises. The pin is bounded to one period of that clock instead of
+# being timed against an edge.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
 # The reset pins are asynchronous, so they have no hold relation to either clock.

@@ -300,9 +300,14 @@ and 5% of on-chip variation (10% on the SRAM arcs).
 Nothing is shifted in the functional mode, so no transfer crosses a scan
 port there and setup is not timed on one. Their hold is timed, because the
 partitions' chain registers and the last flop of each top chain stay
-connected to their pins. Paths between ``clk`` and ``reg_clk`` are bounded to
-7 ns each way without clock latency in the functional mode, and hold is not
-timed between them. In shift they are timed as one clock, hold included.
+connected to their pins. In the functional mode, paths from ``reg_clk`` to
+``clk`` are bounded to 1 ns and paths from ``clk`` to ``reg_clk`` to 7 ns,
+both without clock latency, and hold is not timed between them. The request
+fields are taken by the core as early as 2 ns after the ``reg_clk`` edge that
+launches them, so the 1 ns bound leaves the other nanosecond for the skew
+between the two clock trees, which integration must keep below that at the
+register port. The read data and the acknowledge have at least two
+``reg_clk`` periods. In shift the two clocks are timed as one, hold included.
 
 The partition's own budgets, which the top meets at the partitions' pins,
 are 600 ps on the issue and reset inputs and on the result and status

@@ -18,8 +18,10 @@ both ``valid`` and ``ready`` are high at the rising edge of ``clk``. A source
 must hold ``valid`` and its data until the beat is taken.
 
 The dot-product length ``DOT_LENGTH`` (written ``L`` below) is 4 in this build,
-and ``ID`` reports it. It can be 8. Every size that depends on it is given as
-a formula.
+and ``ID`` reports it. It can be 8. It is set once, by
+``eland_pkg::DOT_LENGTH_BUILD``, because the partitions are hardened at that
+value, and ``eland_tc`` does not elaborate with another. Every size that
+depends on it is given as a formula.
 
 Top-level ports
 ---------------
@@ -397,9 +399,10 @@ access is in flight, and must run while ``reg_rst_n`` is low.
 
 All registers live in the core domain. While the core domain is in reset,
 a request is not acknowledged. It is served once the core leaves reset. A
-core reset that arrives while an access is being acknowledged can make the
-core perform that access a second time after the reset, so software should
-not rely on a write during a core reset.
+request that the core acknowledged before a core reset keeps its acknowledge
+and read data through the reset and is not served again. A write that a core
+reset meets is lost with the rest of the core's state, so software should not
+rely on a write during a core reset.
 
 .. list-table::
    :header-rows: 1

@@ -32,7 +32,10 @@ GEMM needs 64 x 64 x 256 / 128 = 8,192 issue cycles.
 
 ``DOT_LENGTH`` must divide 32, so that a chunk never straddles a 32-element
 scale block or a 2:4 group. Of the range 4 to 8 that leaves 4 and 8, and
-elaboration fails on any other value.
+elaboration fails on any other value. The value is set once, in
+``eland_pkg::DOT_LENGTH_BUILD``. Both levels take it from there, since a
+hardened partition takes no parameter from the top, and ``eland_tc`` fails
+to elaborate if its own ``DOT_LENGTH`` differs.
 
 This build uses 4, the value whose size comes nearest the cell estimate. The
 first synthesis gave a partition of 58,900 cells at 8 and 41,900 at 4 against
@@ -378,7 +381,7 @@ Modes
      - 1.0 GHz
      - 100 MHz, asynchronous
      - 0
-     - every register path, the port budgets, crossings bounded to 7 ns
+     - every register path, the port budgets, crossings bounded to 1 ns into ``clk`` and 7 ns into ``reg_clk``
    * - Scan shift (``shift``)
      - 100 MHz
      - 100 MHz, the same waveform

@@ -71,7 +71,7 @@ reason = "held by the register side from the start of a request to the end of it
 scheme = "qualified"
 from = ["u_register_port.core_rdata"]
 to = ["u_register_port.reg_rdata"]
-reason = "held by the core until the request falls, and taken by the register side when the synchronized acknowledge rises"
+reason = "loaded by the core with its acknowledge and held until the request falls, through a core reset too, and taken by the register side on the first reg_clk edge that sees the synchronized acknowledge high"
 
 # The partitions' scan inputs pass a register stage at the top. The
 # functional constraints leave scan_in untimed, since no transfer happens

@@ -1504,12 +1504,13 @@ module eland_tc_tb;
     check_mixed_subcores("core reset in mid-reload");
     wait_idle("STORE after a reset in mid-reload");
 
-    // A semaphore read with a short core reset swept across its service. The
+    // A semaphore read with a short core reset swept across its service, from
+    // before the core can take the request to well after it has answered. The
     // reset clears the semaphore, so the read must return the written value
     // or 0 as a whole, and each must come at one point of the sweep at least.
     old_reads = 0;
     cleared_reads = 0;
-    for (int start = 16; start <= 45; start++)
+    for (int start = 2; start <= 45; start++)
       for (int length = 13; length <= 17; length++) begin
         write_register(REG_SEMAPHORE + 9, 32'hA5);
         fork

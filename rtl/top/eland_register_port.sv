@@ -116,28 +116,31 @@ module eland_register_port (
   end
 
   // core-domain handshake
+  // A core reset leaves the request synchronizer and an acknowledge that has
+  // been given alone. The register side may already be sampling that
+  // acknowledge, so the read data must stay put and the request must not be
+  // served a second time. A request not yet acknowledged is served after the
+  // reset.
   eland_sync u_request_sync (
     .clk   (clk),
-    .reset (core_reset),
+    .reset (1'b0),
     .d     (request),
     .q     (request_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (!request_sync) begin
       request_seen <= 1'b0;
       access_valid <= 1'b0;
       core_ack <= 1'b0;
+    end else if (core_reset) begin
+      request_seen <= core_ack;
+      access_valid <= 1'b0;
     end else begin
-      access_valid <= request_sync && !request_seen;
-      if (!request_sync) begin
-        request_seen <= 1'b0;
-        core_ack <= 1'b0;
-      end else begin
-        request_seen <= 1'b1;
-        if (access_valid) begin
-          core_ack <= 1'b1;
-        end
+      request_seen <= 1'b1;
+      access_valid <= !request_seen;
+      if (access_valid) begin
+        core_ack <= 1'b1;
       end
     end
   end
@@ -151,7 +154,7 @@ module eland_register_port (
   end
 
   always_ff @(posedge clk) begin
-    if (access_valid) begin
+    if (access_valid && !core_reset) begin
       core_rdata <= access_rdata;
     end
   end

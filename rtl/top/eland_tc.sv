@@ -48,6 +48,13 @@ module eland_tc #(
     $error("eland_tc: DOT_LENGTH must be 4 or 8, not %0d", DOT_LENGTH);
   end
 
+  // The partitions are hardened, so they take no parameter from here and are
+  // built at the package's length. The top must use the same.
+  if (DOT_LENGTH != eland_pkg::DOT_LENGTH_BUILD) begin : g_partition_dot_length
+    $error("eland_tc: DOT_LENGTH %0d differs from the partitions' eland_pkg::DOT_LENGTH_BUILD %0d",
+           DOT_LENGTH, eland_pkg::DOT_LENGTH_BUILD);
+  end
+
   // An issue decided in cycle t (S0) is registered with its bank requests
   // (S1), meets the bank data in the issue register (S2 to S3) and leaves the
   // trunk at the partition pins in cycle t + PIN_LATENCY.

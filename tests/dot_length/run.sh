@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Top testbench with eland_tc at DOT_LENGTH 8 and the package build value left
-# at 4. An argument names another RTL folder.
+# Top testbench on a build at DOT_LENGTH 8. An argument names another RTL
+# folder.
 set -u
 cd "$(dirname "$0")/../.."
 sources=${1:-rtl}
@@ -19,12 +19,14 @@ done
 rm -rf "$folder"
 mkdir -p "$folder"
 
-# A copy of the bench whose dut gets the parameter. The sign-off's bench must
-# not override it, so the committed bench stays as it is.
-bench="$folder/eland_tc_tb.sv"
-sed 's/^\( *\)eland_tc dut (/\1eland_tc #(.DOT_LENGTH('"$length"')) dut (/' tb/eland_tc_tb.sv >"$bench"
-[ "$(grep -c "eland_tc #(.DOT_LENGTH($length)) dut (" "$bench")" -eq 1 ] \
-  || fail "the dut instance of tb/eland_tc_tb.sv was not found"
+# The partitions are hardened at the package's length and the top must match
+# it, so a build at 8 is a copy of the RTL with the package at 8. The bench
+# is the committed one.
+rtl_copy="$folder/rtl"
+cp -r "$sources" "$rtl_copy"
+sed -i 's/\(DOT_LENGTH_BUILD *= *\)[0-9]*/\1'"$length"'/' "$rtl_copy/common/eland_pkg.sv"
+grep -q "DOT_LENGTH_BUILD = $length;" "$rtl_copy/common/eland_pkg.sv" \
+  || fail "DOT_LENGTH_BUILD was not found in $sources/common/eland_pkg.sv"
 
 # RTL files in the order design.json gives
 files=$(python3 -c '
@@ -34,8 +36,8 @@ for pattern in json.load(open("design.json"))["files"]:
     for name in sorted(glob.glob(sys.argv[1] + pattern[len("rtl"):])):
         if name not in seen:
             seen.append(name)
-print(" ".join(seen))' "$sources") || fail "design.json could not be read"
-[ -n "$files" ] || fail "no RTL files in $sources"
+print(" ".join(seen))' "$rtl_copy") || fail "design.json could not be read"
+[ -n "$files" ] || fail "no RTL files in $rtl_copy"
 
 # The bench reads tests/cases/NAME under its working folder. The directed
 # case goes in a folder of its own under the name of the sparse_fp8 run,
@@ -50,7 +52,7 @@ mv "$folder/one_hot/tests/one_hot" "$folder/one_hot/tests/cases/sparse_fp8"
 
 # shellcheck disable=SC2086
 timeout 1800 verilator --binary --timing --timescale 1ns/1ps --top eland_tc_tb --assert -Wno-fatal -j 3 \
-  -Mdir "$folder/obj" $files "$sources"/sram/*.sv tests/models/ICGx1_ASAP7_75t_R.v "$bench" \
+  -Mdir "$folder/obj" $files "$rtl_copy"/sram/*.sv tests/models/ICGx1_ASAP7_75t_R.v tb/eland_tc_tb.sv \
   >"$folder/build.log" 2>&1 || fail "the bench did not build, see $folder/build.log"
 binary=$PWD/$folder/obj/Veland_tc_tb
 
