@@ -849,14 +849,18 @@ set port_hold_margin 16
 set hold_cells 0
 foreach round {1 2 3} {
     set ends [dict create]
+    # Each search frees the paths of the one before, so the endpoints are
+    # taken from each list before the next search.
     foreach corner {slow fast} {
-        set paths [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
-            -group_path_count 1000 -endpoint_path_count 1]
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+            set end [get_property $path endpoint]
+            dict set ends [get_full_name $end] $end
+        }
         # port paths apart, so that the many endpoints that repair left just
         # above its own margin cannot crowd them out of the list
-        lappend paths {*}[find_timing_paths -path_delay min -corner $corner -from [all_inputs -no_clocks] \
-            -slack_max $port_hold_margin -group_path_count 5000 -endpoint_path_count 1]
-        foreach path $paths {
+        foreach path [find_timing_paths -path_delay min -corner $corner -from [all_inputs -no_clocks] \
+                          -slack_max $port_hold_margin -group_path_count 5000 -endpoint_path_count 1] {
             set end [get_property $path endpoint]
             dict set ends [get_full_name $end] $end
         }
