@@ -530,12 +530,15 @@ on the paths that cross the whole trunk. We therefore take the budget from the t
 copies, with at least 14 ps of margin at FF for the change from placement
 estimates to routed wires, and cap it at 60 ps, which is about what the
 input registers need. The top must pad what this leaves in ``u_subcore0``.
-It does not yet: the partition's timing view asks the top for less hold at
-these pins than the partition's own timing shows its input registers need
-(Runs, Top on the partition's hold budgets), so the top's repair, which
-sees only the view, leaves the short paths as they are. ``issue_op`` and ``issue_a_load`` come from registers beside each copy
-and keep 0 ps, as does every scan port. The shift mode uses the same
-budgets, since its clock tree is the same.
+Its repair sees the partition through the timing view, whose hold arc at a
+pin is the partition's own need less the on-chip variation derate, which the
+view does not carry (13 ps at FF and 20 ps at SS on ``issue_b_data[181]``,
+run 35). With the budget the partition's least own hold slack on an input is
+6.2 ps at FF (``issue_column[4]``), so the top's repair must keep a margin
+of at least that derate on the short paths into ``u_subcore0``.
+``issue_op`` and ``issue_a_load`` come from registers beside each copy and
+keep 0 ps, as does every scan port. The shift mode uses the same budgets,
+since its clock tree is the same.
 
 For the outputs the same session gives the top's hold slack from each
 partition output pin if the output changed right at the reference edge.
