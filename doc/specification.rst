@@ -534,8 +534,8 @@ Its repair sees the partition through the timing view, whose hold arc at a
 pin is the partition's own need less the on-chip variation derate, which the
 view does not carry (13 ps at FF and 20 ps at SS on ``issue_b_data[181]``,
 run 35). With the budget the partition's least own hold slack on an input is
-6.2 ps at FF (``issue_column[4]``), so the top's repair must keep a margin
-of at least that derate on the short paths into ``u_subcore0``.
+6.2 ps at FF (``issue_column[4]``). On run 36's top no path into a
+partition input misses in flat timing.
 ``issue_op`` and ``issue_a_load`` come from registers beside each copy and
 keep 0 ps, as does every scan port. The shift mode uses the same budgets,
 since its clock tree is the same.
@@ -546,8 +546,11 @@ partition output pin if the output changed right at the reference edge.
 ``status_busy`` at least +76.6 ps. The partition's minimum output delay
 stays 0 ps, which promises only the 10 ps hold uncertainty after the edge,
 while its outputs change at least 33.9 ps after it at FF. The top's hold
-repair sees the partition's real clock-to-output through its timing view
-and pads the result paths where they need it.
+repair sees the partition's clock-to-output through its timing view and
+pads the result paths where they need it. The view carries no derate on
+that either, so flat timing of run 36 reads -12.7 ps at FF from
+``u_subcore0``'s result registers into the top's collector, while the top's
+own sign-off meets those paths.
 
 Neither level's sign-off sees both sides of a budget. Flat timing
 (``make flat-timing``) times the two levels together at both corners and in
