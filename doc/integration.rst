@@ -318,7 +318,12 @@ operands and their controls, 40 ps on the reset and 0 ps on ``issue_op``,
 its short paths into ``u_subcore0`` to meet them (Eland-TC specification,
 Timing budgets between levels). The partition's timing views take their
 arcs at 100 ps of input slew, and every signal input carries that as its
-``max_transition``.
+``max_transition``. They carry no on-chip variation derate in their checks,
+and one clock-to-output arc per output, the latest. A tool that times the
+top on them must add what ``eland_subcore_*_margins.tsv`` beside the views
+gives at the partition pins (up to 25.6 ps of hold and 28.3 ps of setup at
+an input at SS, an early derate of 0.889 on the output arcs), as the top's
+own ECO stages do.
 
 Scan
 ----
@@ -444,6 +449,12 @@ two levels then do not fit together.
        ``eland_subcore_ff.lib``
      - ``write_timing_model``, one OpenROAD run for each corner, with the
        functional constraints and the extracted SPEF
+   * - What the timing views leave out
+     - none
+     - ``eland_subcore_ss_margins.tsv``, ``eland_subcore_tt_margins.tsv``,
+       ``eland_subcore_ff_margins.tsv``
+     - ``flow/eland_subcore/view_margins.tcl``, one OpenROAD run for each
+       corner, with and without the derate
    * - Gate netlist
      - ``eland_tc.v``
      - ``eland_subcore.v``

@@ -530,12 +530,8 @@ on the paths that cross the whole trunk. We therefore take the budget from the t
 copies, with at least 14 ps of margin at FF for the change from placement
 estimates to routed wires, and cap it at 60 ps, which is about what the
 input registers need. The top must pad what this leaves in ``u_subcore0``.
-Its repair sees the partition through the timing view, whose hold arc at a
-pin is the partition's own need less the on-chip variation derate, which the
-view does not carry (13 ps at FF and 20 ps at SS on ``issue_b_data[181]``,
-run 35). With the budget the partition's least own hold slack on an input is
-6.2 ps at FF (``issue_column[4]``). On run 36's top no path into a
-partition input misses in flat timing.
+With the budget the partition's least own hold slack on an input is 6.2 ps
+at FF (``issue_column[4]``).
 ``issue_op`` and ``issue_a_load`` come from registers beside each copy and
 keep 0 ps, as does every scan port. The shift mode uses the same budgets,
 since its clock tree is the same.
@@ -546,11 +542,45 @@ partition output pin if the output changed right at the reference edge.
 ``status_busy`` at least +76.6 ps. The partition's minimum output delay
 stays 0 ps, which promises only the 10 ps hold uncertainty after the edge,
 while its outputs change at least 33.9 ps after it at FF. The top's hold
-repair sees the partition's clock-to-output through its timing view and
-pads the result paths where they need it. The view carries no derate on
-that either, so flat timing of run 36 reads -12.7 ps at FF from
-``u_subcore0``'s result registers into the top's collector, while the top's
-own sign-off meets those paths.
+repair pads the result paths where they need it.
+
+The top's repair sees the partition through its timing views, and
+``write_timing_model`` leaves two things out of them. It ignores
+``set_timing_derate``, so a check arc at an input is the partition's own
+need without the 5% on its clock and data paths. It also gives each output
+a single clock-to-output arc, the latest, which the top then derates early
+for hold. ``flow/eland_subcore/view_margins.tcl`` times every port of the
+routed partition from its clock pin with and without the derate, one corner
+a session, and writes the worst difference next to the views. On run 35
+(one figure for every port, the worst port named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Hold check at an input
+     - Setup check at an input
+     - Early derate for the output arcs
+   * - SS
+     - +25.6 ps (``issue_a_load``)
+     - +28.3 ps (``issue_a_load``)
+     - 0.889 (``result_data[232]``)
+   * - TT
+     - +19.5 ps
+     - +20.9 ps
+     - 0.895 (``result_data[213]``)
+   * - FF
+     - +15.8 ps
+     - +16.7 ps
+     - 0.897 (``result_data[213]``)
+
+The top's ECO sessions after the route add the worst of these to the clock
+uncertainty at every partition clock pin (35.6 ps for hold, 58.3 ps for
+setup) and put the least early derate on the partitions' arcs
+(``flow/eland_tc/partition_margins.tcl``), so that every pin of every copy
+is repaired to what flat timing will read. The top's own sign-off reads the
+views as written and so sees more slack at the partition pins than there
+is.
 
 Neither level's sign-off sees both sides of a budget. Flat timing
 (``make flat-timing``) times the two levels together at both corners and in

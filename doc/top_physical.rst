@@ -529,9 +529,9 @@ setup endpoint under 2 ps at SS, the stage walks back along the input with
 the least slack and gives every cell on the way a faster Vt while its output
 keeps 10 ps of hold, the launching flop last, in rounds until no endpoint
 gains. Then the cells behind each hold endpoint under 5 ps take a slower Vt
-while they keep 40 ps of setup. The stage checks that no cell changed in
-anything but its Vt and that every signal net keeps its wires, and
-finishing reads its database.
+while they keep 40 ps of setup. Both walks see the partition pin margins.
+The stage checks that no cell changed in anything but its Vt and that every
+signal net keeps its wires.
 
 Every swap is the stage's own, and the global router is started in
 incremental mode but never ended. Both the end of an incremental run and
@@ -543,6 +543,41 @@ where the finishing session extracted the nets of 523 swapped cells as
 unrouted and read the fill port 35 ps faster than the swap session had. In
 run 30, ``repair_timing`` with Vt swaps alone dropped the wires of 851 nets,
 which the wire check caught.
+
+Last fixes on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's edits are timed on placement estimates for the clock and the
+nets that it changes, and the route that follows moves the result by more
+than the repair margins: run 36 read hold at -4.3 ps (SS) and -8.1 ps (FF)
+on the result unit's word registers into its output register, where the ECO
+had split the leaves of both clock gates, and at the bank into the A issue
+register. ``flow/eland_tc/eco_fix.tcl`` (``make eco-fix-top``) therefore
+makes the last, small edits on the swapped database from its own
+extraction, with the partition pin margins of the specification (Timing
+budgets between levels) applied:
+
+- a long net whose load sees more than 80% of the 320 ps slew limit is
+  routed at twice the width and spacing on M4 to M7. These are repair's
+  long-wire repeaters in the channels between the partitions, which drive
+  144 um of M7 across a partition where no cell can stand; their slew comes
+  from the wire's resistance, so a larger driver does little;
+- a clock leaf whose port registers come more than 38 ps before their mean
+  at SS gets one BUFx24 ahead of its driver, while the registers on it keep
+  40 ps of setup slack from their outputs;
+- every endpoint under 10 ps of hold at SS or FF gets a delay cell at RVT,
+  the smallest that covers the miss at FF among those whose delay at SS its
+  setup slack can take, in up to three rounds;
+- the new cells are legalized with every other cell locked, and the
+  detailed router takes every signal net from the guides, as after the
+  ECO. A first trial kept the wires of the unchanged nets and stopped at
+  the end of the router's first pass with DRT-1231 on the scan enable of a
+  result-unit flop, as the ECO's trials did. The stage stops if a net is
+  left without a wire.
+
+The Vt-swap stage then runs once more on this stage's extraction
+(``make eco-fix-swap-top``), for the setup and hold that the new wires
+moved, and finishing reads its database.
 
 Finishing places plain fill in every Vt, writes ``final.odb`` and
 ``final.def`` before extraction, extracts with the kit's one rule set into

@@ -13,7 +13,7 @@ handoff_subcore = $(or $(HANDOFF_SUBCORE),$(SUBCORE))
 handoff_top = $(or $(HANDOFF_TOP),$(TOP_BUILD))
 
 HANDOFF_SUBCORE_VIEWS := final.odb final.gds eland_subcore.lef eland_subcore.v \
-	$(foreach tag,ss tt ff,eland_subcore_$(tag).lib) parasitics/eland_subcore.spef
+	$(foreach tag,ss tt ff,eland_subcore_$(tag).lib eland_subcore_$(tag)_margins.tsv) parasitics/eland_subcore.spef
 HANDOFF_TOP_VIEWS := final.odb final.gds eland_tc.lef eland_tc.v \
 	$(foreach tag,ss tt ff,eland_tc_$(tag).lib) eland_tc.sdc parasitics/eland_tc.spef
 
@@ -50,7 +50,7 @@ handoff: $(if $(HANDOFF_SUBCORE),,$(addprefix $(SUBCORE)/,$(HANDOFF_SUBCORE_VIEW
 
 	cp $(handoff_subcore)/final.gds $(HANDOFF).new/eland_subcore/eland_subcore.gds
 	cp $(handoff_subcore)/eland_subcore.lef $(handoff_subcore)/eland_subcore.v \
-	    $(foreach tag,ss tt ff,$(handoff_subcore)/eland_subcore_$(tag).lib) \
+	    $(foreach tag,ss tt ff,$(handoff_subcore)/eland_subcore_$(tag).lib $(handoff_subcore)/eland_subcore_$(tag)_margins.tsv) \
 	    $(handoff_subcore)/parasitics/eland_subcore.spef $(HANDOFF).new/eland_subcore/
 	$(call handoff_sdc,eland_subcore,func,$(handoff_subcore))
 	$(call handoff_sdc,eland_subcore,shift,$(handoff_subcore))

@@ -29,6 +29,9 @@ $(SUBCORE)/finish.inputs: FORCE
 $(SUBCORE)/views.inputs: FORCE
 	$(call content_stamp,$(BACKEND_COMMON) $(SUBCORE_FLOW)/views.tcl $(SUBCORE_SDC))
 
+$(SUBCORE)/view_margins.inputs: FORCE
+	$(call content_stamp,$(BACKEND_COMMON) $(SUBCORE_FLOW)/views.tcl $(SUBCORE_FLOW)/view_margins.tcl $(SUBCORE_SDC))
+
 $(SUBCORE)/scan.odb: $(SUBCORE)/place.odb $(SUBCORE)/scan.inputs
 	$(call logged,env $(SUBCORE_ENV) $(OPENROAD) -python -exit -threads $(BACKEND_THREADS) $(SUBCORE_FLOW)/scan.py,$(SUBCORE)/scan.log)
 	@grep '^scan:' $(SUBCORE)/scan.log
@@ -75,6 +78,11 @@ $(SUBCORE)/final.gds: $(SUBCORE)/final.def $(SUBCORE)/klayout.lyt
 $(SUBCORE)/eland_subcore_%.lib: $(SUBCORE)/final.odb $(SUBCORE)/views.inputs
 	$(call logged,env $(SUBCORE_ENV) VIEW_CORNER=$(VIEW_CORNER_$*) $(OPENROAD) -exit -threads $(BACKEND_THREADS) $(SUBCORE_FLOW)/views.tcl,$(SUBCORE)/views_$*.log)
 
+# what each view leaves out, for the top's repair at the partition pins
+$(SUBCORE)/eland_subcore_%_margins.tsv: $(SUBCORE)/eland_subcore_%.lib $(SUBCORE)/view_margins.inputs
+	$(call logged,env $(SUBCORE_ENV) VIEW_CORNER=$(VIEW_CORNER_$*) $(OPENROAD) -exit -threads $(BACKEND_THREADS) $(SUBCORE_FLOW)/view_margins.tcl,$(SUBCORE)/view_margins_$*.log)
+	@grep '^view margins' $(SUBCORE)/view_margins_$*.log
+
 VIEW_CORNER_ss := slow
 VIEW_CORNER_tt := typical
 VIEW_CORNER_ff := fast
@@ -100,5 +108,5 @@ route-subcore: $(SUBCORE)/route.odb
 eco-subcore: $(SUBCORE)/eco.odb
 finish-subcore: $(SUBCORE)/final.odb
 gds-subcore: $(SUBCORE)/final.gds
-views-subcore: $(foreach corner,ss tt ff,$(SUBCORE)/eland_subcore_$(corner).lib)
+views-subcore: $(foreach corner,ss tt ff,$(SUBCORE)/eland_subcore_$(corner).lib $(SUBCORE)/eland_subcore_$(corner)_margins.tsv)
 backend-subcore: gds-subcore views-subcore

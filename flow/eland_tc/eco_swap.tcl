@@ -1,5 +1,6 @@
 # eland_tc Vt swaps on the routed ECO database
 source $::env(TOP_FLOW)/backend.tcl
+source $::env(TOP_FLOW)/partition_margins.tcl
 set build_dir $::top_build
 
 # ASAP7's Vt flavours of a cell share one footprint and one set of pin
@@ -7,18 +8,22 @@ set build_dir $::top_build
 # 27's full route from the guides read -92.9 ps of setup at SS where the
 # ECO had estimated +1.2 ps. The parasitics come from eco.tcl's extract
 # session on eco.odb, and the constraints are read between them as there.
+# The stage runs twice: on the ECO's database, and on eco_fix.tcl's after
+# its route (SWAP_SOURCE=eco_fix).
+set source [expr {[info exists ::env(SWAP_SOURCE)] ? $::env(SWAP_SOURCE) : "eco"}]
 set ::clock_tree_built 1
-open_stage $build_dir/eco.odb
+open_stage $build_dir/$source.odb
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco_eco.spef
+    read_spef -corner $corner $build_dir/eco_$source.spef
 }
 suppress_msg 1521
 read_sdc constraints/eland_tc.func.sdc
 unsuppress_msg 1521
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco_eco.spef
+    read_spef -corner $corner $build_dir/eco_$source.spef
 }
-report_corner_timing $build_dir/eco_swap_before_timing.rpt {slow fast}
+partition_pin_margins
+report_corner_timing $build_dir/${source}_swap_before_timing.rpt {slow fast}
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -167,9 +172,9 @@ if {$wired_after != $wired_before} {
     error "eco: [expr {$wired_before - $wired_after}] signal nets lost their wires"
 }
 puts "eco: $wired_after signal nets keep their wires"
-report_corner_timing $build_dir/eco_swap_timing.rpt {slow fast}
+report_corner_timing $build_dir/${source}_swap_timing.rpt {slow fast}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 5] {
     puts [format "eco: setup %.1f ps from %s to %s" [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
-write_db $build_dir/eco_swap.odb
+write_db $build_dir/${source}_swap.odb

@@ -15,6 +15,7 @@ SUBCORE_ABSTRACT ?= $(SUBCORE)
 SUBCORE_LEF = $(SUBCORE_ABSTRACT)/eland_subcore.lef
 SUBCORE_LIBS = $(foreach tag,ss tt ff,$(SUBCORE_ABSTRACT)/eland_subcore_$(tag).lib)
 SUBCORE_GDS = $(SUBCORE_ABSTRACT)/final.gds
+SUBCORE_MARGINS = $(foreach tag,ss tt ff,$(SUBCORE_ABSTRACT)/eland_subcore_$(tag)_margins.tsv)
 
 TOP_ENV = FLOW_COMMON=$(abspath flow/common) TOP_BUILD=$(abspath $(TOP_BUILD)) \
 	SUBCORE_ABSTRACT=$(abspath $(SUBCORE_ABSTRACT)) TOP_FLOW=$(abspath $(TOP_FLOW)) \
@@ -22,7 +23,7 @@ TOP_ENV = FLOW_COMMON=$(abspath flow/common) TOP_BUILD=$(abspath $(TOP_BUILD)) \
 TOP_OPENROAD = env $(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS)
 
 .PHONY: abstract-top interim-views-top synth-top floorplan-top pdn-top ir-early-top place-top \
-	scan-top cts-top global-route-top route-top eco-top eco-swap-top finish-top gds-top views-top backend-top check-scan-top clean-top
+	scan-top cts-top global-route-top route-top eco-top eco-swap-top eco-fix-top eco-fix-swap-top finish-top gds-top views-top backend-top check-scan-top clean-top
 
 abstract-top: $(TOP_BUILD)/abstract/eland_subcore.lef
 synth-top: $(TOP_BUILD)/synth.v
@@ -36,6 +37,8 @@ global-route-top: $(TOP_BUILD)/global_route.odb
 route-top: $(TOP_BUILD)/route.odb
 eco-top: $(TOP_BUILD)/eco.odb
 eco-swap-top: $(TOP_BUILD)/eco_swap.odb
+eco-fix-top: $(TOP_BUILD)/eco_fix.odb
+eco-fix-swap-top: $(TOP_BUILD)/eco_fix_swap.odb
 finish-top: $(TOP_BUILD)/final.odb
 gds-top: $(TOP_BUILD)/final.gds
 views-top: $(foreach tag,ss tt ff,$(TOP_BUILD)/eland_tc_$(tag).lib) $(TOP_BUILD)/eland_tc.sdc
@@ -81,8 +84,11 @@ $(TOP_BUILD)/route.inputs: FORCE | $(SUBCORE_LIBS)
 $(TOP_BUILD)/eco.inputs: FORCE | $(SUBCORE_LIBS)
 	$(call content_stamp,$(TOP_BACKEND) $(TOP_FLOW)/eco.tcl)
 
-$(TOP_BUILD)/eco_swap.inputs: FORCE | $(SUBCORE_LIBS)
-	$(call content_stamp,$(TOP_BACKEND) $(TOP_FLOW)/eco_swap.tcl)
+$(TOP_BUILD)/eco_swap.inputs: FORCE | $(SUBCORE_LIBS) $(SUBCORE_MARGINS)
+	$(call content_stamp,$(TOP_BACKEND) $(TOP_FLOW)/eco_swap.tcl $(TOP_FLOW)/partition_margins.tcl $(SUBCORE_MARGINS))
+
+$(TOP_BUILD)/eco_fix.inputs: FORCE | $(SUBCORE_LIBS) $(SUBCORE_MARGINS)
+	$(call content_stamp,$(TOP_BACKEND) $(TOP_FLOW)/eco_fix.tcl $(TOP_FLOW)/partition_margins.tcl $(SUBCORE_MARGINS))
 
 $(TOP_BUILD)/finish.inputs: FORCE | $(SUBCORE_LIBS)
 	$(call content_stamp,$(TOP_BACKEND) $(TOP_FLOW)/finish.tcl constraints/eland_tc.shift.sdc)
@@ -175,9 +181,22 @@ $(TOP_BUILD)/eco_swap.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_swap.inputs
 	$(call logged,$(TOP_OPENROAD) $(TOP_FLOW)/eco_swap.tcl,$(TOP_BUILD)/eco_swap.log)
 	@grep -E '^eco:' $(TOP_BUILD)/eco_swap.log
 
+# Last fixes on the swapped database from its own extraction: slew,
+# port-register skew and hold, and a route from the guides
+$(TOP_BUILD)/eco_fix.odb: $(TOP_BUILD)/eco_swap.odb $(TOP_BUILD)/eco_fix.inputs
+	$(call logged,env ECO_STEP=extract ECO_DB=eco_swap $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco_fix_extract.log)
+	$(call logged,$(TOP_OPENROAD) $(TOP_FLOW)/eco_fix.tcl,$(TOP_BUILD)/eco_fix.log)
+	@grep -E '^(eco|partition margins):' $(TOP_BUILD)/eco_fix.log
+
+# Vt swaps again, on the last fixes' route
+$(TOP_BUILD)/eco_fix_swap.odb: $(TOP_BUILD)/eco_fix.odb $(TOP_BUILD)/eco_swap.inputs
+	$(call logged,env ECO_STEP=extract ECO_DB=eco_fix $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco_fix_swap_extract.log)
+	$(call logged,env SWAP_SOURCE=eco_fix $(TOP_OPENROAD) $(TOP_FLOW)/eco_swap.tcl,$(TOP_BUILD)/eco_fix_swap.log)
+	@grep -E '^eco: [0-9]' $(TOP_BUILD)/eco_fix_swap.log
+
 # One recipe writes the database, the DEF and the SPEF, so the GDS follows
 # every new finish.
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/parasitics/eland_tc.spef &: $(TOP_BUILD)/eco_swap.odb $(TOP_BUILD)/finish.inputs
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/parasitics/eland_tc.spef &: $(TOP_BUILD)/eco_fix_swap.odb $(TOP_BUILD)/finish.inputs
 	$(call logged,$(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/finish.log)
 	@head -4 $(TOP_BUILD)/final_timing.rpt
 	@head -4 $(TOP_BUILD)/final_timing_shift.rpt

@@ -1,0 +1,86 @@
+# eland_subcore: what its timing views leave out, one corner a session
+source flow/common/platform.tcl
+source flow/eland_subcore/config.tcl
+set build_dir $::env(BUILD_DIR)
+set corner $::env(VIEW_CORNER)
+set tag [dict get {slow ss typical tt fast ff} $corner]
+
+# write_timing_model ignores set_timing_derate, and it gives each output one
+# clock-to-output arc, the latest. The top then derates that arc early by 5%
+# for hold, and takes the input checks without the derate on the partition's
+# own clock and data. This session times every port from the clock pin with
+# and without the derate and writes the worst difference over the ports, for
+# the top's repair to add at the partition pins.
+read_db $build_dir/final.odb
+read_libraries $macros $corner
+read_spef $build_dir/parasitics/$design.spef
+set ::eland_scan_en_free 1
+set ::clock_tree_built 1
+read_sdc $build_dir/views.sdc
+read_spef $build_dir/parasitics/$design.spef
+
+# ports timed from the clock pin itself, as the views' arcs are
+set inputs [get_ports {rst issue_*}]
+set outputs [get_ports {result_* status_*}]
+set_input_transition 100 $inputs
+set_clock_latency -source 0 [all_clocks]
+set_input_delay 0 -clock clk $inputs
+set_output_delay 0 -clock clk $outputs
+
+proc port_times {inputs outputs} {
+    set times [dict create]
+    foreach port $inputs {
+        dict set times [get_full_name $port] [list [get_property $port slack_min] [get_property $port slack_max]]
+    }
+    foreach port $outputs {
+        set arrivals {}
+        foreach side {min max} {
+            set path [lindex [find_timing_paths -to $port -path_delay $side] 0]
+            lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+        }
+        dict set times [get_full_name $port] $arrivals
+    }
+    return $times
+}
+
+set derated [port_times $inputs $outputs]
+unset_timing_derate
+set plain [port_times $inputs $outputs]
+
+# Input checks: the derated need less the plain one, in ps. Outputs: the
+# least ratio of the derated earliest arrival to the plain latest, which is
+# the early derate that the top must put on the view's arcs.
+set hold_in 0.0
+set setup_in 0.0
+set early_out 1.0
+set worst {}
+foreach port $inputs {
+    set name [get_full_name $port]
+    lassign [dict get $derated $name] hold_derated setup_derated
+    lassign [dict get $plain $name] hold_plain setup_plain
+    if {$hold_plain - $hold_derated > $hold_in} {
+        set hold_in [expr {$hold_plain - $hold_derated}]
+        dict set worst hold_in $name
+    }
+    if {$setup_plain - $setup_derated > $setup_in} {
+        set setup_in [expr {$setup_plain - $setup_derated}]
+        dict set worst setup_in $name
+    }
+}
+foreach port $outputs {
+    set name [get_full_name $port]
+    set earliest [lindex [dict get $derated $name] 0]
+    set latest [lindex [dict get $plain $name] 1]
+    if {$earliest / $latest < $early_out} {
+        set early_out [expr {$earliest / $latest}]
+        dict set worst early_out $name
+    }
+}
+
+set channel [open $build_dir/eland_subcore_${tag}_margins.tsv w]
+puts $channel "# written by flow/eland_subcore/view_margins.tcl from [file tail $build_dir]/final.odb, corner $corner"
+foreach {key value} [list hold_in $hold_in setup_in $setup_in early_out $early_out] {
+    puts $channel [format "%s\t%.4f\t%s" $key $value [dict get $worst $key]]
+    puts [format "view margins %s: %s %.4f at %s" $tag $key $value [dict get $worst $key]]
+}
+close $channel
