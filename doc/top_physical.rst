@@ -558,7 +558,7 @@ extraction, with the partition pin margins of the specification (Timing
 budgets between levels) applied:
 
 - a long net whose load sees more than 80% of the 320 ps slew limit is
-  routed at twice the width and spacing on M4 to M7. These are repair's
+  routed at twice the width and spacing on M7. These are repair's
   long-wire repeaters in the channels between the partitions, which drive
   144 um of M7 across a partition where no cell can stand; their slew comes
   from the wire's resistance, so a larger driver does little;

@@ -98,10 +98,12 @@ set channel [open $build_dir/eco_fix.rpt w]
 # stand. Run 36 read up to 369 ps at SS against the cells' 320 ps there,
 # and 336 ps at FF: the wire's RC sets it, so a larger driver does little.
 # A net whose load sees more than 80% of the limit is routed at twice the
-# width and spacing, which halves its resistance.
+# width and spacing on M7, which halves the resistance of the span. A
+# trial with the rule on M4 to M6 as well left the router fighting M4 and
+# M5 "rect only" markers in the channels (66 and 15 after seven passes).
 set slew_limit 320.0
 set slew_bar [expr {0.8 * $slew_limit}]
-set wide_rule {M4 0.048 M5 0.064 M6 0.064 M7 0.064}
+set wide_rule {M7 0.064}
 create_ndr -name eco_wide -spacing $wide_rule -width $wide_rule
 set wide 0
 foreach net [$block getNets] {
