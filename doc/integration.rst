@@ -480,11 +480,11 @@ read once for each copy, as ``make flat-timing`` reads them.
 Known limits
 ------------
 
-The partition as built in run 29 is signed off (``SIGNOFF PASS``, the same
-figures as runs 21, 23 and 27). The top as built in run 31 on its views is
-not. Its sign-off meets every timing and clock check, and stays open on the
-DRC ``tool:`` row alone. ``signoff/pending`` lists each miss, and each row
-below names the run that made its figure.
+The partition as built in run 35 is signed off (``SIGNOFF PASS``). The top
+as built in run 37 on its views is not. Its sign-off meets setup and hold
+in both modes and misses slew, port-register skew and its own DRC on the
+cases below. ``signoff/pending`` lists each miss, and each row below names
+the run that made its figure.
 
 .. list-table::
    :header-rows: 1
@@ -495,24 +495,34 @@ below names the run that made its figure.
      - Run
      - Cause and state
    * - Flat timing
-     - Setup -1.2 ps at SS from the trunk's B copy into ``u_subcore3``'s
-       issue registers. Hold -1.4 ps at FF in both modes on five paths from
-       ``fill_data``, ``fill_addr`` and ``cmd_data`` into the fill and
-       command entries. The top's own sign-off meets both (setup +2.1 ps,
-       hold +4.8 ps)
-     - 31 and 29
-     - Open. Flat timing counts the input budgets from a flop at the mean
-       over the partitions' flops too, which comes earlier. The worst hold
-       path's cells are already at the slowest Vt
+     - Hold -2.2 ps at FF in both modes on four paths from the trunk's A
+       register into ``u_subcore0``'s ``issue_a_index`` and
+       ``issue_a_scale``. Setup met (+0.7 ps at SS)
+     - 37 and 35
+     - Open. The last fixes' route took these paths from 10 ps to there,
+       and their cells have no slower Vt left
+   * - Slew
+     - 0.356 ns against 0.32 ns on five pins at SS, at repeaters in the
+       channels beside ``u_subcore2`` and ``u_subcore3``
+     - 37
+     - Open. The nets run 250 um through the south strip on M5 and M6
+   * - Port-register skew
+     - 60.6 ps against 50 ps at SS on 45 fill-entry registers
+     - 37
+     - Open. A clock buffer of the last fixes above ``g_entry[1]``'s leaves
+   * - Top DRC, M7.W.3
+     - 10 markers on M7 wires 0.064 um wide
+     - 37
+     - Open. The last fixes' wide rule is an even multiple of the minimum
+       width
    * - Top DRC (``tool:`` row)
-     - 2,343 M4.W.3 markers, each on an M4 via pad on an SRAM supply pin
+     - 2,161 M4.W.3 markers, each on an M4 via pad on an SRAM supply pin
        inside a partition. The top's DRC draws neither the layout nor the
        LEF pins of an SRAM inside a hardened partition, so the pads stand
        alone there. The partition's own DRC, which draws those pins, passes.
-     - 31
-     - None, because this is a limit of the sign-off command. Runs 13 to 15,
-       20, 24, 27, 30 and 31 show it, and signoff 1.6d gives the same kind
-       of markers
+     - 37
+     - None, because this is a limit of the sign-off command. Every top
+       run since run 13 shows it, with signoff 1.6d too
    * - SRAM views
      - Typical only, with no layout
      - all

@@ -557,14 +557,22 @@ makes the last, small edits on the swapped database from its own
 extraction, with the partition pin margins of the specification (Timing
 budgets between levels) applied:
 
-- a long net whose load sees more than 80% of the 320 ps slew limit is
-  routed at twice the width and spacing on M7. These are repair's
-  long-wire repeaters in the channels between the partitions, which drive
-  144 um of M7 across a partition where no cell can stand; their slew comes
-  from the wire's resistance, so a larger driver does little;
+- a long net whose load sees more than 80% of the 320 ps slew limit gets a
+  non-default rule of twice the width and spacing on M7. This does not
+  work as written. In run 37 the 89 such nets were mostly repair's
+  long-wire repeaters in the channels beside ``u_subcore2`` and
+  ``u_subcore3``, and the worst of them (``net20034``) does not cross the
+  partition on M7 but drops on M5 to the south strip, runs 144 um there on
+  M6 and climbs back, so its slew fell only from 369 to 356 ps at SS. The
+  rule's 0.064 um is also an even multiple of M7's minimum width, which
+  the deck forbids (10 M7.W.3 markers). A trial with the rule on M4 to M7
+  left the router with M4 and M5 "rect only" markers after seven passes;
 - a clock leaf whose port registers come more than 38 ps before their mean
   at SS gets one BUFx24 ahead of its driver, while the registers on it keep
-  40 ps of setup slack from their outputs;
+  40 ps of setup slack from their outputs. The driver need not be a leaf
+  buffer: in run 37 one of the six was ``clkbuf_1_0_0`` of fill entry
+  ``g_entry[1]``, so every register below it came about 20 ps later and
+  45 port registers ended up to 60.6 ps after the mean at SS;
 - every endpoint under 10 ps of hold at SS or FF gets a delay cell at RVT,
   the smallest that covers the miss at FF among those whose delay at SS its
   setup slack can take, in up to three rounds;

@@ -94,13 +94,15 @@ set channel [open $build_dir/eco_fix.rpt w]
 
 # ---------------------------------------------------------------------------
 # Slew. Repair's long-wire repeaters stand in the channels between the
-# partitions and drive 144 um of M7 across a partition, where no cell can
-# stand. Run 36 read up to 369 ps at SS against the cells' 320 ps there,
-# and 336 ps at FF: the wire's RC sets it, so a larger driver does little.
-# A net whose load sees more than 80% of the limit is routed at twice the
-# width and spacing on M7, which halves the resistance of the span. A
-# trial with the rule on M4 to M6 as well left the router fighting M4 and
-# M5 "rect only" markers in the channels (66 and 15 after seven passes).
+# partitions, where no cell can stand between them. Run 36 read up to
+# 369 ps at SS against the cells' 320 ps there, and 336 ps at FF: the
+# wire's RC sets it, so a larger driver does little. A net whose load sees
+# more than 80% of the limit gets twice the width and spacing on M7. Run 37
+# showed that this misses: the worst net runs on M5 and M6 through the
+# south strip, not on M7, and 0.064 um is an even multiple of M7's minimum
+# width, which the deck forbids (M7.W.3). A trial with the rule on M4 to M6
+# as well left the router fighting M4 and M5 "rect only" markers in the
+# channels (66 and 15 after seven passes).
 set slew_limit 320.0
 set slew_bar [expr {0.8 * $slew_limit}]
 set wide_rule {M7 0.064}
