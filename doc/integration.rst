@@ -319,10 +319,12 @@ its short paths into ``u_subcore0`` to meet them (Eland-TC specification,
 Timing budgets between levels). The partition's timing views take their
 arcs at 100 ps of input slew, and every signal input carries that as its
 ``max_transition``. They carry no on-chip variation derate in their checks,
-and one clock-to-output arc per output, the latest. A tool that times the
-top on them must add what ``eland_subcore_*_margins.tsv`` beside the views
-gives at the partition pins (up to 25.6 ps of hold and 28.3 ps of setup at
-an input at SS, an early derate of 0.889 on the output arcs), as the top's
+their input checks hold only for that edge, though a sharper one needs
+more hold, and they give one clock-to-output arc per output, the latest. A
+tool that times the top on them must add what ``eland_subcore_*_margins.tsv``
+beside the views gives at the partition pins (hold at an input up to
+58.5 ps at SS and 41.9 ps at FF for edges down to 7 ps, setup up to
+28.3 ps at SS, an early derate of 0.889 on the output arcs), as the top's
 own ECO stages do.
 
 Scan

@@ -544,13 +544,19 @@ stays 0 ps, which promises only the 10 ps hold uncertainty after the edge,
 while its outputs change at least 33.9 ps after it at FF. The top's hold
 repair pads the result paths where they need it.
 
-The top's repair sees the partition through its timing views, and
-``write_timing_model`` leaves two things out of them. It ignores
+The top's repair sees the partition through its timing views, and the views
+leave three things out. ``write_timing_model`` ignores
 ``set_timing_derate``, so a check arc at an input is the partition's own
-need without the 5% on its clock and data paths. It also gives each output
-a single clock-to-output arc, the latest, which the top then derates early
-for hold. ``flow/eland_subcore/view_margins.tcl`` times every port of the
-routed partition from its clock pin with and without the derate, one corner
+need without the 5% on its clock and data paths. It gives each output a
+single clock-to-output arc, the latest, which the top then derates early
+for hold. And each input check is a single figure taken at the views'
+100 ps input edge (Port budgets in the integration document), which
+bounds setup, since the pins allow no slower edge, but not hold: a sharper
+edge reaches the first register sooner. The top drives the partition
+inputs with edges down to 7.3 ps at FF (routed top of run 37).
+``flow/eland_subcore/view_margins.tcl`` times every port of the routed
+partition from its clock pin as the views do and as the top can drive it
+(setup with the derate at 100 ps, hold with the derate at 7 ps), one corner
 a session, and writes the worst difference next to the views. On run 35
 (one figure for every port, the worst port named):
 
@@ -562,25 +568,27 @@ a session, and writes the worst difference next to the views. On run 35
      - Setup check at an input
      - Early derate for the output arcs
    * - SS
-     - +25.6 ps (``issue_a_load``)
+     - +58.5 ps (``issue_a_load``)
      - +28.3 ps (``issue_a_load``)
      - 0.889 (``result_data[232]``)
    * - TT
-     - +19.5 ps
+     - +49.9 ps (``issue_a_load``)
      - +20.9 ps
      - 0.895 (``result_data[213]``)
    * - FF
-     - +15.8 ps
+     - +41.9 ps (``issue_a_scale[12]``)
      - +16.7 ps
      - 0.897 (``result_data[213]``)
 
-The top's ECO sessions after the route add the worst of these to the clock
-uncertainty at every partition clock pin (35.6 ps for hold, 58.3 ps for
-setup) and put the least early derate on the partitions' arcs
-(``flow/eland_tc/partition_margins.tcl``), so that every pin of every copy
-is repaired to what flat timing will read. The top's own sign-off reads the
-views as written and so sees more slack at the partition pins than there
-is.
+Of the hold figure at FF, 13.6 ps at most is the derate and the rest the
+sharper edge. The top's ECO sessions after the route add these to the clock
+uncertainty at every partition clock pin (``flow/eland_tc/partition_margins.tcl``):
+for hold the corner's own figure where a session times one corner (68.5 ps
+at SS, 51.9 ps at FF with the constraints' 10 ps), and the largest where it
+times both; for setup the largest (58.3 ps). They also put the least early
+derate on the partitions' arcs, so that every pin of every copy is repaired
+to what flat timing will read. The top's own sign-off reads the views as
+written and so sees more slack at the partition pins than there is.
 
 Neither level's sign-off sees both sides of a budget. Flat timing
 (``make flat-timing``) times the two levels together at both corners and in

@@ -8,9 +8,12 @@ set tag [dict get {slow ss typical tt fast ff} $corner]
 # write_timing_model ignores set_timing_derate, and it gives each output one
 # clock-to-output arc, the latest. The top then derates that arc early by 5%
 # for hold, and takes the input checks without the derate on the partition's
-# own clock and data. This session times every port from the clock pin with
-# and without the derate and writes the worst difference over the ports, for
-# the top's repair to add at the partition pins.
+# own clock and data. The input checks are taken at the views' 100 ps edge
+# (views.tcl), which is right for setup, as the pins allow no slower edge,
+# but not for hold: a sharper edge reaches the first register sooner. This
+# session times every port from the clock pin as the views do and as the
+# top can drive it, and writes the worst difference over the ports, for the
+# top's repair to add at the partition pins.
 read_db $build_dir/final.odb
 read_libraries $macros $corner
 read_spef $build_dir/parasitics/$design.spef
@@ -44,19 +47,28 @@ proc port_times {inputs outputs} {
 }
 
 set derated [port_times $inputs $outputs]
+# Hold with the derate at the sharpest edge that the top drives into a
+# partition input: 7.3 ps, at FF in the routed top of run 37. Slower
+# corners' edges are slower, so the figure holds for them too.
+set sharp_slew 7
+set_input_transition $sharp_slew $inputs
+set sharp [port_times $inputs {}]
+set_input_transition 100 $inputs
 unset_timing_derate
 set plain [port_times $inputs $outputs]
 
-# Input checks: the derated need less the plain one, in ps. Outputs: the
-# least ratio of the derated earliest arrival to the plain latest, which is
-# the early derate that the top must put on the view's arcs.
+# Input checks: the derated need less the plain one, in ps, hold at the
+# sharp edge against the views' 100 ps. Outputs: the least ratio of the
+# derated earliest arrival to the plain latest, which is the early derate
+# that the top must put on the view's arcs.
 set hold_in 0.0
 set setup_in 0.0
 set early_out 1.0
 set worst {}
 foreach port $inputs {
     set name [get_full_name $port]
-    lassign [dict get $derated $name] hold_derated setup_derated
+    lassign [dict get $derated $name] - setup_derated
+    set hold_derated [lindex [dict get $sharp $name] 0]
     lassign [dict get $plain $name] hold_plain setup_plain
     if {$hold_plain - $hold_derated > $hold_in} {
         set hold_in [expr {$hold_plain - $hold_derated}]

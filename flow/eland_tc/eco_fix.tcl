@@ -93,51 +93,160 @@ global_route -start_incremental
 set channel [open $build_dir/eco_fix.rpt w]
 
 # ---------------------------------------------------------------------------
-# Slew. Repair's long-wire repeaters stand in the channels between the
-# partitions, where no cell can stand between them. Run 36 read up to
-# 369 ps at SS against the cells' 320 ps there, and 336 ps at FF: the
-# wire's RC sets it, so a larger driver does little. A net whose load sees
-# more than 80% of the limit gets twice the width and spacing on M7. Run 37
-# showed that this misses: the worst net runs on M5 and M6 through the
-# south strip, not on M7, and 0.064 um is an even multiple of M7's minimum
-# width, which the deck forbids (M7.W.3). A trial with the rule on M4 to M6
-# as well left the router fighting M4 and M5 "rect only" markers in the
-# channels (66 and 15 after seven passes).
-set slew_limit 320.0
-set slew_bar [expr {0.8 * $slew_limit}]
-set wide_rule {M7 0.064}
-create_ndr -name eco_wide -spacing $wide_rule -width $wide_rule
-set wide 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set box [$net getTermBBox]
-    if {max([$box dx], [$box dy]) < 100 * $dbu} continue
-    set worst 0.0
+# Slew. Every input whose slew at SS or FF passes 85% of its limit (320 ps
+# at the cells, 100 ps at the partitions' inputs) is mended at its driver.
+# A net that has to cross a partition in x, whose rows and metals up to M6
+# the top cannot use, runs round it through the north or south strip (run
+# 37: 250 um of wire from repeater to repeater, 356 ps at SS, where a
+# larger driver read 312 ps at best); it gets a repeater of the driver's
+# kind midway, in that strip. Any other net's driver takes the smallest
+# larger size of its kind that brings the slew under the bar.
+set slew_share 0.85
+proc slew_limit {pin} {
+    return [expr {[string match u_subcore* [get_full_name $pin]] ? 100.0 : 320.0}]
+}
+# the loads over the bar, as {pin slew limit}
+proc slew_loads {net} {
+    set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {[llength $pin]} {
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        if {![llength $pin]} continue
+        set slew [get_property $pin slew_max]
+        set limit [slew_limit $pin]
+        if {$slew > $::slew_share * $limit} {
+            lappend loads [list $pin $slew $limit]
         }
     }
-    if {$worst > $slew_bar} {
-        assign_ndr -ndr eco_wide -net [$net getName]
-        dict set before_nets [$net getName] {}
-        incr wide
-        puts $channel [format "slew %s: %.1f ps at a load over %.0f um, routed wide" [$net getName] $worst \
-            [expr {max([$box dx], [$box dy]) / double($dbu)}]]
+    return $loads
+}
+proc worst_share {net} {
+    set worst 0.0
+    foreach load [slew_loads $net] {
+        lassign $load pin slew limit
+        set worst [expr {max($worst, $slew / $limit)}]
+    }
+    return $worst
+}
+# larger sizes of a master, smallest first
+proc drive_of {size} {
+    return [expr {[string map {p .} [regsub {f$} $size {}]] + 0.0}]
+}
+proc larger_masters {name} {
+    if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?f?)(_ASAP7_75t_[A-Z]+)$} $name -> kind size suffix]} {
+        return {}
+    }
+    set sizes {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set other [$master getName]
+            if {![regexp "^${kind}x(p?\[0-9\]+(?:p\[0-9\]+)?f?)${suffix}\$" $other -> other_size]} continue
+            if {[drive_of $other_size] <= [drive_of [regsub {^p} $size {0p}]]} continue
+            set barred 0
+            foreach pattern $::asap7_dont_use {
+                if {[string match $pattern $other]} { set barred 1 }
+            }
+            if {!$barred} {
+                lappend sizes [list $other [drive_of [regsub {^p} $other_size {0p}]]]
+            }
+        }
+    }
+    return [lmap entry [lsort -real -index 1 $sizes] {lindex $entry 0}]
+}
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "eland_subcore"} {
+        lappend partitions [$inst getBBox]
     }
 }
-puts "eco: $wide long nets over [format %.0f $slew_bar] ps of slew routed at twice the width"
+set slew_repeaters 0
+set slew_repeater_names {}
+set slew_resized 0
+set slew_left 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads [slew_loads $net]
+    if {![llength $loads]} continue
+    set driver_iterm [$net getFirstOutput]
+    if {$driver_iterm eq "NULL"} continue
+    set driver [$driver_iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match *_ASAP7_75t_* $master]} continue
+    lassign [$driver getLocation] x1 y1
+    # loads that the partitions force round through a strip
+    set crossing {}
+    set strip_y {}
+    foreach load $loads {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $load 0]]]
+        lassign [$inst getLocation] x2 y2
+        foreach box $partitions {
+            if {min($x1, $x2) < [$box xMin] && max($x1, $x2) > [$box xMax]
+                && min($y1, $y2) > [$box yMin] && max($y1, $y2) < [$box yMax]} {
+                lappend crossing [lindex $load 0]
+                set y [expr {$y1 - [$box yMin] <= [$box yMax] - $y1 ? [$box yMin] - 3 * $dbu : [$box yMax] + 3 * $dbu}]
+                set strip_y [list [expr {($x1 + $x2) / 2}] $y]
+                break
+            }
+        }
+    }
+    set was [format "%.1f ps of %.0f" {*}[lrange [lindex [lsort -real -decreasing -index 1 $loads] 0] 1 2]]
+    if {[llength $crossing]} {
+        lassign $strip_y x y
+        set name eco_fix_slew_$slew_repeaters
+        insert_buffer -buffer_cell $master -load_pins $crossing -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $name -net_name ${name}_net
+        # insert_buffer appends a number to the names given
+        set repeater [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects \
+            [get_nets -of_objects [lindex $crossing 0]] -filter "direction == output"]]]
+        lappend slew_repeater_names [$repeater getName]
+        lassign [$repeater getLocation] bx by
+        puts $channel [format "slew %s: %s, repeater %s (%s) at (%.1f, %.1f) in the strip" [$net getName] $was \
+            [$repeater getName] $master [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
+        incr slew_repeaters
+        continue
+    }
+    set best $master
+    set best_share [worst_share $net]
+    foreach candidate [larger_masters $master] {
+        $driver swapMaster [[ord::get_db] findMaster $candidate]
+        set share [worst_share $net]
+        if {$share < $best_share} {
+            set best $candidate
+            set best_share $share
+        }
+        if {$share == 0.0} break
+    }
+    $driver swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $master} {
+        incr slew_resized
+        puts $channel [format "slew %s: %s, driver %s from %s to %s" [$net getName] $was [$driver getName] $master $best]
+    }
+    if {$best_share > 0.0} {
+        incr slew_left
+        puts $channel [format "slew %s: %s, still %.0f%% of the limit after resizing; left" [$net getName] $was [expr {100 * $best_share}]]
+    }
+}
+puts "eco: slew over [expr {round(100 * $slew_share)}]% of the limit: $slew_repeaters repeaters in the strips, $slew_resized drivers resized, $slew_left nets left"
+if {$slew_repeaters + $slew_resized} {
+    puts "eco: [estimate_touched] nets touched by the slew repair take placement estimates"
+}
+foreach name $slew_repeater_names {
+    set worst 0.0
+    foreach pin [concat [get_pins $name/A] [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"]] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    puts $channel [format "slew %s: %.1f ps at worst on its input and loads, on estimates" $name $worst]
+}
 
 # ---------------------------------------------------------------------------
 # Port-register skew. Sign-off holds the clock arrival at every register on
 # a port path within 50 ps of their mean at each corner. Run 36 read seven
 # fill-entry registers of g_entry[2] 54.2 ps early at SS, on one leaf that
-# eco.tcl had split, and eco.tcl moves only late leaves. A leaf whose port
-# registers come more than 38 ps before the mean at SS gets one clock buffer
-# ahead of its driver, about 20 ps at SS, while every register on the leaf
-# keeps setup slack for it.
+# eco.tcl had split, and eco.tcl moves only late leaves. Port registers that
+# come more than 38 ps before the mean at SS get one clock buffer of their
+# own on their leaf, about 20 ps at SS, while they keep setup slack for it.
+# A buffer ahead of the leaf's driver (run 37) delayed every register below
+# it too, and where that driver fed further buffers, 45 registers came late.
 
 # The port registers are the flops that a path from an input or to an
 # output starts or ends at, found through the cells between.
@@ -196,53 +305,42 @@ puts $channel [format "port registers: %d on clk, mean %.1f ps at SS" [dict size
 set early_leaves [dict create]
 dict for {pin time} $times {
     if {$mean - $time <= $early_bar} continue
-    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
-    set leaf [$iterm getNet]
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        puts $channel [format "%s: %.1f ps before the mean, no buffer drives its leaf; left" $pin [expr {$mean - $time}]]
-        continue
-    }
-    dict set early_leaves [$leaf getName] [expr {max($mean - $time,
-        [dict exists $early_leaves [$leaf getName]] ? [dict get $early_leaves [$leaf getName]] : 0)}]
+    set leaf [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK] getNet]
+    dict lappend early_leaves [$leaf getName] [list $pin [expr {$mean - $time}]]
 }
-set skew_buffer_master [[ord::get_db] findMaster BUFx24$::top_vt_suffix]
+set skew_buffer_master BUFx24$::top_vt_suffix
 set skew_buffers 0
-dict for {name early} $early_leaves {
-    set leaf [$block findNet $name]
-    set driver [[$leaf getFirstOutput] getInst]
+dict for {name entries} $early_leaves {
+    set pins [lmap entry $entries {lindex $entry 0}]
+    set early [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
     set setup 1e6
-    foreach iterm [$leaf getITerms] {
-        if {![$iterm isInputSignal]} continue
-        foreach output [[$iterm getInst] getITerms] {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+        foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                set pin [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]]
-                set setup [expr {min($setup, [get_property $pin slack_max])}]
+                set setup [expr {min($setup, [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max])}]
             }
         }
     }
     if {$setup < 40} {
-        puts $channel [format "leaf %s: port registers %.1f ps before the mean, setup slack %.1f ps from its registers; left" \
-            $name $early $setup]
+        puts $channel [format "leaf %s: %d port registers up to %.1f ps before the mean, setup slack %.1f ps from them; left" \
+            $name [llength $pins] $early $setup]
         continue
     }
-    set input [$driver findITerm A]
-    set above [$input getNet]
-    set buffer [odb::dbInst_create $block $skew_buffer_master eco_skew_$skew_buffers]
-    lassign [$driver getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block eco_skew_${skew_buffers}_net]
-    $net setSigType CLOCK
-    $input disconnect
-    [$buffer findITerm A] connect $above
-    [$buffer findITerm Y] connect $net
-    $input connect $net
+    set location [list [expr {$x / double([llength $pins] * $dbu)}] [expr {$y / double([llength $pins] * $dbu)}]]
+    insert_buffer -buffer_cell $skew_buffer_master -load_pins $pins -location $location \
+        -buffer_name eco_skew_$skew_buffers -net_name eco_skew_${skew_buffers}_net
+    [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
     incr skew_buffers
-    puts $channel [format "leaf %s: port registers %.1f ps before the mean, one buffer ahead of %s" \
-        $name $early [$driver getName]]
+    puts $channel [format "leaf %s: %d port registers up to %.1f ps before the mean, one buffer ahead of them alone" \
+        $name [llength $pins] $early]
 }
-puts "eco: $skew_buffers clock buffers ahead of leaves with early port registers"
+puts "eco: $skew_buffers clock buffers ahead of early port registers"
 if {$skew_buffers} {
     puts "eco: [estimate_touched] nets touched by the clock buffers take placement estimates"
 }
@@ -251,7 +349,7 @@ if {$skew_buffers} {
 # Hold. Each endpoint under 10 ps at either corner gets a delay cell
 # of its own, the smallest that covers the miss at FF among those whose
 # delay at SS its setup slack can take. Partition pins count with the
-# margins above. Three rounds. Each cell is listed with the hold it gives
+# corner's own partition margins. Three rounds. Each cell is listed with the hold it gives
 # at FF and the setup it costs at SS, in ps (HB4xp67 at RVT: 40.5 and
 # 107.6 in run 36).
 set hold_target 10.0
@@ -261,6 +359,7 @@ free_delay_cells
 foreach round {1 2 3} {
     set ends [dict create]
     foreach corner {slow fast} {
+        partition_pin_margins $corner
         foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_target \
                           -group_path_count 5000 -endpoint_path_count 1] {
             set end [get_property $path endpoint]
@@ -300,6 +399,7 @@ foreach round {1 2 3} {
     puts "eco: [estimate_touched] touched nets take placement estimates"
 }
 bar_delay_cells
+partition_pin_margins
 close $channel
 report_corner_timing $build_dir/eco_fix_timing.rpt {slow fast}
 

@@ -118,41 +118,48 @@ proc slower_cell {name} {
     }
     return ""
 }
-set ends {}
+# Each corner is walked with its own partition margins.
+proc hold_slack {pin corner} {
+    set path [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0]
+    return [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
+}
+set hold_swaps 0
 foreach corner {fast slow} {
+    partition_pin_margins $corner
+    set ends {}
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 5 \
         -group_path_count 200 -endpoint_path_count 1] {
         lappend ends [get_full_name [get_property $path endpoint]]
     }
-}
-set hold_swaps 0
-foreach name [lsort -unique $ends] {
-    set endpoint [get_pins $name]
-    for {set round 0} {$round < 6 && [get_property $endpoint slack_min] < 5} {incr round} {
-        set pin $endpoint
-        set done 0
-        for {set depth 0} {$depth < 8 && !$done} {incr depth} {
-            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-            if {![llength $driver]} break
-            set cell [get_cells -of_objects $driver]
-            if {![string match *_ASAP7_75t_* [get_property $cell ref_name]]} break
-            set slower [slower_cell [get_property $cell ref_name]]
-            if {$slower ne "" && [get_property $driver slack_max] > 40} {
-                puts "eco: [get_full_name $cell] from [get_property $cell ref_name] to $slower for hold at $name"
-                [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $slower]
-                incr hold_swaps
-                set done 1
-                break
+    foreach name [lsort -unique $ends] {
+        set endpoint [get_pins $name]
+        for {set round 0} {$round < 6 && [hold_slack $endpoint $corner] < 5} {incr round} {
+            set pin $endpoint
+            set done 0
+            for {set depth 0} {$depth < 8 && !$done} {incr depth} {
+                set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+                if {![llength $driver]} break
+                set cell [get_cells -of_objects $driver]
+                if {![string match *_ASAP7_75t_* [get_property $cell ref_name]]} break
+                set slower [slower_cell [get_property $cell ref_name]]
+                if {$slower ne "" && [get_property $driver slack_max] > 40} {
+                    puts "eco: [get_full_name $cell] from [get_property $cell ref_name] to $slower for hold at $name ($corner)"
+                    [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $slower]
+                    incr hold_swaps
+                    set done 1
+                    break
+                }
+                set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+                set inputs [lsearch -all -inline -not -regexp [lmap input $inputs {get_full_name $input}] {/(CLK|SE)$}]
+                if {![llength $inputs] || [string match SDF* [get_property $cell ref_name]]} break
+                set pin [lindex [lsort -real -index 1 [lmap input $inputs {list $input [get_property [get_pins $input] slack_min]}]] 0 0]
+                set pin [get_pins $pin]
             }
-            set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
-            set inputs [lsearch -all -inline -not -regexp [lmap input $inputs {get_full_name $input}] {/(CLK|SE)$}]
-            if {![llength $inputs] || [string match SDF* [get_property $cell ref_name]]} break
-            set pin [lindex [lsort -real -index 1 [lmap input $inputs {list $input [get_property [get_pins $input] slack_min]}]] 0 0]
-            set pin [get_pins $pin]
+            if {!$done} break
         }
-        if {!$done} break
     }
 }
+partition_pin_margins
 puts "eco: $hold_swaps cells swapped to a slower Vt for hold"
 
 # Only the Vt may differ, and every wire must stay
