@@ -483,10 +483,10 @@ Known limits
 ------------
 
 The partition as built in run 35 is signed off (``SIGNOFF PASS``). The top
-as built in run 37 on its views is not. Its sign-off meets setup and hold
-in both modes and misses slew, port-register skew and its own DRC on the
-cases below. ``signoff/pending`` lists each miss, and each row below names
-the run that made its figure.
+as built in run 38 on its views is not. Its sign-off meets hold in both
+modes, clock-pin slew and port-register skew, and misses setup and slew
+on the cases below. ``signoff/pending`` lists each miss, and each row
+below names the run that made its figure.
 
 .. list-table::
    :header-rows: 1
@@ -496,33 +496,24 @@ the run that made its figure.
      - Figure
      - Run
      - Cause and state
-   * - Flat timing
-     - Hold -2.2 ps at FF in both modes on four paths from the trunk's A
-       register into ``u_subcore0``'s ``issue_a_index`` and
-       ``issue_a_scale``. Setup met (+0.7 ps at SS)
-     - 37 and 35
-     - Open. The last fixes' route took these paths from 10 ps to there,
-       and their cells have no slower Vt left
+   * - Setup
+     - -0.2 ps at SS at the top's sign-off and -1.8 ps in flat timing, on
+       one path from ``cmd_data[68]`` through two hold delay cells into
+       ``u_command_queue.g_entry[7]``. Flat hold met (+5.1 ps at FF)
+     - 38 and 35
+     - Open. The Vt-swap stage's 2 ps target was less than the spread
+       between its session, the sign-off and flat timing
    * - Slew
-     - 0.356 ns against 0.32 ns on five pins at SS, at repeaters in the
-       channels beside ``u_subcore2`` and ``u_subcore3``
-     - 37
-     - Open. The nets run 250 um through the south strip on M5 and M6
-   * - Port-register skew
-     - 60.6 ps against 50 ps at SS on 45 fill-entry registers
-     - 37
-     - Open. A clock buffer of the last fixes above ``g_entry[1]``'s leaves
-   * - Top DRC, M7.W.3
-     - 10 markers on M7 wires 0.064 um wide
-     - 37
-     - Open. The last fixes' wide rule is an even multiple of the minimum
-       width
+     - 0.383 ns against 0.32 ns on one pin (``wire20114/A``)
+     - 38
+     - Open. The last route took the net along M3 and M2 round
+       ``u_subcore0``, 197 um on the thinnest layers
    * - Top DRC (``tool:`` row)
      - 2,161 M4.W.3 markers, each on an M4 via pad on an SRAM supply pin
        inside a partition. The top's DRC draws neither the layout nor the
        LEF pins of an SRAM inside a hardened partition, so the pads stand
        alone there. The partition's own DRC, which draws those pins, passes.
-     - 37
+     - 38
      - None, because this is a limit of the sign-off command. Every top
        run since run 13 shows it, with signoff 1.6d too
    * - SRAM views

@@ -557,25 +557,32 @@ makes the last, small edits on the swapped database from its own
 extraction, with the partition pin margins of the specification (Timing
 budgets between levels) applied:
 
-- a long net whose load sees more than 80% of the 320 ps slew limit gets a
-  non-default rule of twice the width and spacing on M7. This does not
-  work as written. In run 37 the 89 such nets were mostly repair's
-  long-wire repeaters in the channels beside ``u_subcore2`` and
-  ``u_subcore3``, and the worst of them (``net20034``) does not cross the
-  partition on M7 but drops on M5 to the south strip, runs 144 um there on
-  M6 and climbs back, so its slew fell only from 369 to 356 ps at SS. The
-  rule's 0.064 um is also an even multiple of M7's minimum width, which
-  the deck forbids (10 M7.W.3 markers). A trial with the rule on M4 to M7
-  left the router with M4 and M5 "rect only" markers after seven passes;
-- a clock leaf whose port registers come more than 38 ps before their mean
-  at SS gets one BUFx24 ahead of its driver, while the registers on it keep
-  40 ps of setup slack from their outputs. The driver need not be a leaf
-  buffer: in run 37 one of the six was ``clkbuf_1_0_0`` of fill entry
-  ``g_entry[1]``, so every register below it came about 20 ps later and
-  45 port registers ended up to 60.6 ps after the mean at SS;
+- every input whose slew passes 85% of its limit (320 ps at the cells,
+  100 ps at the partitions' inputs) is mended at its driver. A net that
+  must cross a partition in x, where the top has no rows and no metal up
+  to M6, runs round it through the north or south strip: in run 37
+  ``net20034`` dropped on M5 from the channel beside ``u_subcore2`` to the
+  south strip, ran 144 um there on M6 and climbed back, about 250 um from
+  repeater to repeater, and read 356 ps at SS, where the largest buffer
+  would have given 312 ps. Such a net gets a repeater of its driver's kind
+  midway, 3 um outside the partition in the nearer strip (seven in run
+  38). Any other net's driver takes the smallest larger size of its kind
+  that brings the slew under the bar, or the best one (63 resized, 20
+  left between 85% and 99% in run 38). A non-default rule of twice the
+  width on M7, tried in run 37, reached none of these nets, since M7 runs
+  north to south, and its 0.064 um is an even multiple of M7's minimum
+  width, which the deck forbids;
+- port registers whose clock comes more than 38 ps before the mean of all
+  port registers at SS get one BUFx24 of their own on their leaf, while
+  they keep 40 ps of setup slack from their outputs. In run 37 the buffer
+  went ahead of the leaf's driver instead, and where that driver was
+  ``clkbuf_1_0_0`` of fill entry ``g_entry[1]``, which feeds further
+  buffers, 45 port registers came up to 60.6 ps after the mean;
 - every endpoint under 10 ps of hold at SS or FF gets a delay cell at RVT,
   the smallest that covers the miss at FF among those whose delay at SS its
-  setup slack can take, in up to three rounds;
+  setup slack can take, in up to three rounds. Each corner is timed with
+  its own partition pin margins, and the stage's timing reports, which
+  show both corners at once, with the larger (SS) one;
 - the new cells are legalized with every other cell locked, and the
   detailed router takes every signal net from the guides, as after the
   ECO. A first trial kept the wires of the unchanged nets and stopped at
@@ -586,6 +593,26 @@ budgets between levels) applied:
 The Vt-swap stage then runs once more on this stage's extraction
 (``make eco-fix-swap-top``), for the setup and hold that the new wires
 moved, and finishing reads its database.
+
+A route from the guides moves every wire, so it can break what it was
+meant to keep: run 38's took ``net23159`` from the south strip up the
+channel between ``u_subcore0`` and ``u_subcore1`` on M3 and along the north
+strip on M2, 197 um on the two thinnest layers, and ``wire20114/A`` read
+383 ps at SS; and the swap session's +2.1 ps on the path from
+``cmd_data[68]`` into the command queue was -0.2 ps at sign-off and
+-1.8 ps in flat timing. ``flow/eland_tc/eco_last.tcl``, which is not in
+the build, makes last touches on the swapped database with the other
+wires kept: one repeater at the middle of each routed wire still over 95%
+of its slew limit (the wire's segments read from the database), where
+that point lies outside the partitions and SRAMs, and a faster Vt on the
+cells of setup paths under 6 ps at SS while each keeps 10 ps of hold at
+the corner's own partition margins. Its edits met both misses on its
+estimate, but the detailed route with kept wires stopped both times with
+DRT-1231 on flops it had not touched: at the end of the first pass on the
+scan enable of ``u_result.g_word[9].u_word.q[131]``, the pin of the
+last-fix stage's first trial, and, with that flop's nets routed anew, in
+the second pass on the scan pins of two others. Its edits belong in the
+last-fix stage ahead of its route from the guides.
 
 Finishing places plain fill in every Vt, writes ``final.odb`` and
 ``final.def`` before extraction, extracts with the kit's one rule set into
@@ -608,7 +635,8 @@ clock driver into every arc. The files and their use are listed in the
 integration document (Eland-TC integration, Hand-off files).
 
 The targets are ``scan-top``, ``cts-top``, ``global-route-top``,
-``route-top``, ``eco-top``, ``eco-swap-top``, ``finish-top``, ``gds-top``,
+``route-top``, ``eco-top``, ``eco-swap-top``, ``eco-fix-top``,
+``eco-fix-swap-top``, ``finish-top``, ``gds-top``,
 ``views-top`` and ``backend-top``, which builds the GDS and the views. The top reads the
 partition's views from its build folder by default, so ``make`` builds the
 partition first. ``make interim-views-top`` with ``SUBCORE_ABSTRACT``
