@@ -592,22 +592,26 @@ budgets between levels) applied:
 
 The Vt-swap stage then runs once more on this stage's extraction
 (``make eco-fix-swap-top``), for the setup and hold that the new wires
-moved, and finishing reads its database.
+moved. Its 2 ps setup target proved less than the spread between its
+session, the sign-off and flat timing: run 38 read +2.1 ps there, -0.2 ps
+at sign-off and -1.8 ps flat on the path from ``cmd_data[68]`` into the
+command queue. ``flow/eland_tc/eco_touch.tcl`` (``make eco-touch-top``)
+therefore walks back from every setup endpoint under 6 ps at SS on the
+same database and extraction, giving each cell on the way a faster Vt
+while its output keeps 10 ps of hold at each corner's own partition
+margins, and checks that only Vt changed and every wire stays. Finishing
+reads its database.
 
 A route from the guides moves every wire, so it can break what it was
 meant to keep: run 38's took ``net23159`` from the south strip up the
 channel between ``u_subcore0`` and ``u_subcore1`` on M3 and along the north
 strip on M2, 197 um on the two thinnest layers, and ``wire20114/A`` read
-383 ps at SS; and the swap session's +2.1 ps on the path from
-``cmd_data[68]`` into the command queue was -0.2 ps at sign-off and
--1.8 ps in flat timing. ``flow/eland_tc/eco_last.tcl``, which is not in
-the build, makes last touches on the swapped database with the other
-wires kept: one repeater at the middle of each routed wire still over 95%
-of its slew limit (the wire's segments read from the database), where
-that point lies outside the partitions and SRAMs, and a faster Vt on the
-cells of setup paths under 6 ps at SS while each keeps 10 ps of hold at
-the corner's own partition margins. Its edits met both misses on its
-estimate, but the detailed route with kept wires stopped both times with
+383 ps at SS. ``flow/eland_tc/eco_last.tcl``, which is not in the build,
+makes last touches on the swapped database with the other wires kept: one
+repeater at the middle of each routed wire still over 95% of its slew
+limit (the wire's segments read from the database), where that point lies
+outside the partitions and SRAMs, and the Vt swaps of ``eco_touch.tcl``.
+Its edits met the slew on its estimate, but the detailed route with kept wires stopped both times with
 DRT-1231 on flops it had not touched: at the end of the first pass on the
 scan enable of ``u_result.g_word[9].u_word.q[131]``, the pin of the
 last-fix stage's first trial, and, with that flop's nets routed anew, in
@@ -636,7 +640,7 @@ integration document (Eland-TC integration, Hand-off files).
 
 The targets are ``scan-top``, ``cts-top``, ``global-route-top``,
 ``route-top``, ``eco-top``, ``eco-swap-top``, ``eco-fix-top``,
-``eco-fix-swap-top``, ``finish-top``, ``gds-top``,
+``eco-fix-swap-top``, ``eco-touch-top``, ``finish-top``, ``gds-top``,
 ``views-top`` and ``backend-top``, which builds the GDS and the views. The top reads the
 partition's views from its build folder by default, so ``make`` builds the
 partition first. ``make interim-views-top`` with ``SUBCORE_ABSTRACT``

@@ -2,7 +2,7 @@
 source $::env(TOP_FLOW)/backend.tcl
 set build_dir $::top_build
 
-read_db $build_dir/eco_fix_swap.odb
+read_db $build_dir/eco_touch.odb
 read_top_corners {slow fast}
 
 # Plain fill only, in every Vt, since the placer fills each gap with its

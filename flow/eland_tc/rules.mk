@@ -23,7 +23,7 @@ TOP_ENV = FLOW_COMMON=$(abspath flow/common) TOP_BUILD=$(abspath $(TOP_BUILD)) \
 TOP_OPENROAD = env $(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS)
 
 .PHONY: abstract-top interim-views-top synth-top floorplan-top pdn-top ir-early-top place-top \
-	scan-top cts-top global-route-top route-top eco-top eco-swap-top eco-fix-top eco-fix-swap-top finish-top gds-top views-top backend-top check-scan-top clean-top
+	scan-top cts-top global-route-top route-top eco-top eco-swap-top eco-fix-top eco-fix-swap-top eco-touch-top finish-top gds-top views-top backend-top check-scan-top clean-top
 
 abstract-top: $(TOP_BUILD)/abstract/eland_subcore.lef
 synth-top: $(TOP_BUILD)/synth.v
@@ -39,6 +39,7 @@ eco-top: $(TOP_BUILD)/eco.odb
 eco-swap-top: $(TOP_BUILD)/eco_swap.odb
 eco-fix-top: $(TOP_BUILD)/eco_fix.odb
 eco-fix-swap-top: $(TOP_BUILD)/eco_fix_swap.odb
+eco-touch-top: $(TOP_BUILD)/eco_touch.odb
 finish-top: $(TOP_BUILD)/final.odb
 gds-top: $(TOP_BUILD)/final.gds
 views-top: $(foreach tag,ss tt ff,$(TOP_BUILD)/eland_tc_$(tag).lib) $(TOP_BUILD)/eland_tc.sdc
@@ -89,6 +90,9 @@ $(TOP_BUILD)/eco_swap.inputs: FORCE | $(SUBCORE_LIBS) $(SUBCORE_MARGINS)
 
 $(TOP_BUILD)/eco_fix.inputs: FORCE | $(SUBCORE_LIBS) $(SUBCORE_MARGINS)
 	$(call content_stamp,$(TOP_BACKEND) $(TOP_FLOW)/eco_fix.tcl $(TOP_FLOW)/partition_margins.tcl $(SUBCORE_MARGINS))
+
+$(TOP_BUILD)/eco_touch.inputs: FORCE | $(SUBCORE_LIBS) $(SUBCORE_MARGINS)
+	$(call content_stamp,$(TOP_BACKEND) $(TOP_FLOW)/eco_touch.tcl $(TOP_FLOW)/partition_margins.tcl $(SUBCORE_MARGINS))
 
 $(TOP_BUILD)/finish.inputs: FORCE | $(SUBCORE_LIBS)
 	$(call content_stamp,$(TOP_BACKEND) $(TOP_FLOW)/finish.tcl constraints/eland_tc.shift.sdc)
@@ -194,9 +198,14 @@ $(TOP_BUILD)/eco_fix_swap.odb: $(TOP_BUILD)/eco_fix.odb $(TOP_BUILD)/eco_swap.in
 	$(call logged,env SWAP_SOURCE=eco_fix $(TOP_OPENROAD) $(TOP_FLOW)/eco_swap.tcl,$(TOP_BUILD)/eco_fix_swap.log)
 	@grep -E '^eco: [0-9]' $(TOP_BUILD)/eco_fix_swap.log
 
+# Vt swaps for setup under a wider target, every wire kept
+$(TOP_BUILD)/eco_touch.odb: $(TOP_BUILD)/eco_fix_swap.odb $(TOP_BUILD)/eco_touch.inputs
+	$(call logged,$(TOP_OPENROAD) $(TOP_FLOW)/eco_touch.tcl,$(TOP_BUILD)/eco_touch.log)
+	@grep -E '^eco:' $(TOP_BUILD)/eco_touch.log
+
 # One recipe writes the database, the DEF and the SPEF, so the GDS follows
 # every new finish.
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/parasitics/eland_tc.spef &: $(TOP_BUILD)/eco_fix_swap.odb $(TOP_BUILD)/finish.inputs
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/parasitics/eland_tc.spef &: $(TOP_BUILD)/eco_touch.odb $(TOP_BUILD)/finish.inputs
 	$(call logged,$(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/finish.log)
 	@head -4 $(TOP_BUILD)/final_timing.rpt
 	@head -4 $(TOP_BUILD)/final_timing_shift.rpt
