@@ -483,10 +483,10 @@ Known limits
 ------------
 
 The partition as built in run 35 is signed off (``SIGNOFF PASS``). The top
-as built in run 38 on its views is not. Its sign-off meets hold in both
-modes, clock-pin slew and port-register skew, and misses setup and slew
-on the cases below. ``signoff/pending`` lists each miss, and each row
-below names the run that made its figure.
+as built in run 39 on its views is not. Its sign-off meets setup and hold
+in both modes, clock-pin slew and port-register skew, flat timing passes,
+and it misses slew on the case below. ``signoff/pending`` lists each miss,
+and each row below names the run that made its figure.
 
 .. list-table::
    :header-rows: 1
@@ -496,16 +496,9 @@ below names the run that made its figure.
      - Figure
      - Run
      - Cause and state
-   * - Setup
-     - -0.2 ps at SS at the top's sign-off and -1.8 ps in flat timing, on
-       one path from ``cmd_data[68]`` through two hold delay cells into
-       ``u_command_queue.g_entry[7]``. Flat hold met (+5.1 ps at FF)
-     - 38 and 35
-     - Open. The Vt-swap stage's 2 ps target was less than the spread
-       between its session, the sign-off and flat timing
    * - Slew
      - 0.383 ns against 0.32 ns on one pin (``wire20114/A``)
-     - 38
+     - 39
      - Open. The last route took the net along M3 and M2 round
        ``u_subcore0``, 197 um on the thinnest layers
    * - Top DRC (``tool:`` row)
@@ -513,7 +506,7 @@ below names the run that made its figure.
        inside a partition. The top's DRC draws neither the layout nor the
        LEF pins of an SRAM inside a hardened partition, so the pads stand
        alone there. The partition's own DRC, which draws those pins, passes.
-     - 38
+     - 39
      - None, because this is a limit of the sign-off command. Every top
        run since run 13 shows it, with signoff 1.6d too
    * - SRAM views

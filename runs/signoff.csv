@@ -31,7 +31,7 @@ eland_tc,hold_slack_ns,0.005135
 eland_tc,max_delays_ns,18
 eland_tc,period_ns,1
 eland_tc,power_mw,288.294
-eland_tc,setup_slack_ns,-0.000195
+eland_tc,setup_slack_ns,0.00379
 eland_tc,synth_cells,32154
 eland_tc,timed_endpoints,47114
 eland_tc,wire_length_um,1.08548e+06
